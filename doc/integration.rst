@@ -1,0 +1,69 @@
+===============================
+Cobia-PRS integration notes
+===============================
+
+Cobia-PRS is delivered as one hardened block, ``cobia_prs``, built from eight
+hardened partitions. These notes list what the chip needs to provide and what
+it gets. Ports and registers are in the interface document, and the behaviour
+in the specification.
+
+Clocks and resets
+=================
+
+``clk`` must be a 1.0625 GHz clock (941 ps in the constraints) and ``pclk`` a
+100 MHz clock with no phase relation to ``clk``. In scan shift both run at
+100 MHz. ``rst_n`` and ``presetn`` are asynchronous inputs, each brought into
+both domains inside the block. ``rst_n`` must stay low for at least 4
+``clk`` cycles and ``presetn`` for at least 2 ``pclk`` cycles. Either reset
+can be applied alone.
+
+After ``rst_n`` the tenant table is empty, so every packet leaves with the
+no-tenant flag until software writes it again. The partition tables in SRAM
+keep their contents and need not be reloaded.
+
+Port timing
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget inside the block
+     - assumed outside
+   * - ``hdr_*``
+     - 516 ps after the clock at the registers
+     - 425 ps input delay (the ingress FIFOs sit a block away)
+   * - ``phv_*``
+     - 566 ps before the next clock edge
+     - 375 ps output delay (the match-action stage abuts)
+   * - ``apb_*``
+     - 6 ns
+     - 4 ns input and output delay on ``pclk``
+
+Port delays count from the mean clock arrival at the block's registers. Every
+port is modelled with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+
+Software
+========
+
+Table software writes the partition tables once through the broadcast region,
+or each partition alone where ports need other graphs. Wide entries are staged
+and committed, and any access that ends with ``apb_pslverr`` while core-ready
+is low is repeated after core-ready rises (``STATUS`` bit 0). Entries are
+changed in place while traffic runs, and each lookup sees a whole entry, old
+or new.
+
+Power
+=====
+
+The block is fed from a bump array on M9 with a pitch of at most 40 um on each
+rail. The static drop inside the block is held to 3% of the supply, of which
+0.5% is the partitions' share and 2.5% the top's.
+
+Hand-off views
+==============
+
+``make`` builds the partition and the top from this repository and the
+installed tools. The hand-off views of each level are its GDS, LEF, Liberty at
+SS, TT and FF, the final netlist, SPEF and the SDC of each mode. Figures that
+rest on the typical-only SRAM views are estimates.

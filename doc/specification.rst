@@ -1,0 +1,643 @@
+=========================
+Cobia-PRS specification
+=========================
+
+Cobia-PRS parses the packet headers of eight 100GbE ports. Each port has its
+own parser partition, ``cobia_part``, which is hardened once and placed eight
+times in the top level, ``cobia_prs``. A partition walks a tenant's parse graph
+with one table lookup per cycle and fills a 512-bit header vector with
+``EXTRACTORS`` field extractors. The top registers the port buses, maps port
+and outer VLAN to one of 16 tenants, and carries APB4 table accesses to every
+memory. The design is built on ASAP7 with OpenROAD-flow-scripts.
+
+Ports, registers and the address map are given in the interface document. This
+document gives the behaviour behind them, the schedule and the physical plan.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - levels
+     - ``cobia_prs`` (top), ``cobia_part`` (partition)
+   * - partition instances
+     - ``u_part0`` to ``u_part7``; port p is served by ``u_partp``
+   * - clocks
+     - ``clk`` (core, 941 ps in mode func, 10 ns in mode shift), ``pclk`` (APB, 10 ns, asynchronous to ``clk``)
+   * - resets
+     - ``rst_n`` (core), ``presetn`` (APB), both active low
+   * - modes
+     - ``func`` (``scan_en`` = 0), ``shift`` (``scan_en`` = 1)
+   * - sizing parameter
+     - ``EXTRACTORS`` of ``cobia_part``, 2 to 6, set to 4 (see Sizes and margins)
+
+The period of ``clk`` is 941 ps, the largest whole picosecond at or below
+1/1.0625 GHz.
+
+Data flow
+=========
+
+A packet is four beats of 256 bits on consecutive cycles, the first marked by
+``hdr_sop``. Byte i of a beat is carried on bits 8i+7 to 8i (byte lanes as in
+AXI4-Stream), and beat b carries header bytes 32b to 32b+31. There is no
+back-pressure. Packet starts on one port are at least 7 cycles apart.
+
+The top registers each beat, matches the first beat against the tenant table,
+and passes the beats and the match result to the port's partition. The
+partition writes the header into two copies of its header buffer, walks the
+tenant's parse graph from the root node, and moves fields of the header into
+the packet's header vector. The vector leaves as two beats on consecutive
+cycles, the first marked by ``phv_sop``, exactly 48 cycles after the first
+header beat arrived. Vector beat 0 carries vector bytes 0 to 31 and beat 1
+bytes 32 to 63, in the same byte lanes. Vector bytes 60 to 63 hold the
+packet's status word (see Errors and status), which no move can write.
+
+Tenant match
+============
+
+The top holds a table of 16 tenants in the ``clk`` domain. Each entry has a
+valid bit, a port mask, a tag mode, a VLAN ID and a VLAN ID mask, and the root
+node of the tenant's parse graph.
+
+A packet carries an outer tag when header bytes 12 and 13, read as a 16-bit
+big-endian number, are 0x8100 or 0x88A8. Its VLAN ID is then the low 12 bits
+of bytes 14 and 15 read the same way. An entry matches a packet on port p
+when it is valid, bit p of its port mask is set, and its tag mode holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag mode
+     - matches
+   * - 0
+     - any packet
+   * - 1
+     - a tagged packet whose VLAN ID equals the entry's VLAN ID in the bits set in the VLAN ID mask
+   * - 2
+     - an untagged packet
+   * - 3
+     - no packet
+
+The lowest-numbered matching entry gives the packet's tenant (its index) and
+root node. When no entry matches, the packet has no tenant: the partition is
+told so by ``hdr_hit`` = 0, skips the walk and the extraction, and releases a
+vector of zeros at the usual cycle with the no-tenant flag set in its status
+word. A core reset clears every valid bit, so until the table is loaded again
+every packet leaves with the no-tenant flag.
+
+Tables
+======
+
+Every table memory of a partition is a kit macro behind a wrapper module. The
+fakeram and fakeregfile views are typical-only, so their instances carry a 10%
+cell derate and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - macros
+     - organisation
+   * - bitmaps, 256 nodes x 256 bits
+     - 2 x ``fakeram_256x128``
+     - row n holds node n, bits 0 to 127 in ``u_bitmap_lo`` and 128 to 255 in ``u_bitmap_hi``
+   * - node descriptors, 256 x 32
+     - 1 x ``fakeram7_256x32``
+     - row n holds node n
+   * - transition entries, 512 x 64
+     - 2 x ``fakeram_256x64``
+     - entry e in ``u_trans_lo`` (e < 256) or ``u_trans_hi``, row e mod 256
+   * - extract programs, 64 x 256
+     - 1 x ``fakeram7_64x256``
+     - row p holds program word p
+   * - header buffers, 8 headers x 128 bytes, two copies
+     - 8 x ``fakeregfile_64x64``
+     - four regfiles a copy, see Header buffers
+
+Node descriptor
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - lookahead offset, in bytes from the cursor
+   * - 9:7
+     - bit offset of the field, counted from the most significant bit of the first byte
+   * - 12:10
+     - field width minus one (1 to 8 bits)
+   * - 21:13
+     - child base, the address of the node's first transition entry
+   * - 31:22
+     - reserved, stored and ignored
+
+Bitmap
+------
+
+Bit i of node n's bitmap is set when the node has a child for index i. Table
+word w (0 to 7) of the bitmap holds bits 32w+31 to 32w.
+
+Transition entry
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - next node
+   * - 14:8
+     - cursor advance, in bytes
+   * - 15
+     - terminal: the walk ends with this entry
+   * - 21:16
+     - program named for this lookup's extraction step
+   * - 22
+     - exception: sets the exception flag of the packet's status
+   * - 63:23
+     - reserved, stored and ignored
+
+Table word 0 of an entry holds bits 31:0 and word 1 bits 63:32.
+
+The children of a node are stored from its child base in the order of their
+indices, and its default entry directly after them, at child base plus the
+number of set bits. Entry addresses are taken modulo 512.
+
+Program word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - window offset of step A, in bytes from the cursor
+   * - 14:8
+     - window offset of step B
+   * - 21:16
+     - next program
+   * - 127:32
+     - six moves of step A, move e in bits 32+16e+15 to 32+16e
+   * - 223:128
+     - six moves of step B, move e in bits 128+16e+15 to 128+16e
+   * - 7, 15, 31:22, 255:224
+     - reserved, stored and ignored
+
+Each move has 16 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4:0
+     - source, the first window byte moved (0 to 24)
+   * - 7:5
+     - length minus one (1 to 8 bytes)
+   * - 13:8
+     - destination, the first vector byte written (0 to 59)
+   * - 14
+     - reserved
+   * - 15
+     - enable
+
+Move e is carried out by extractor e. Moves with e at or above ``EXTRACTORS``
+are ignored, so the program format does not change with the parameter. Step B
+is used only in the word read for lookup 0 (see Extraction).
+
+Header buffers
+--------------
+
+Each copy of the header buffer is four regfiles of 64 words of 64 bits, side by
+side. Header byte x of the header in slot s lies in regfile (x/8) mod 4, row
+4s + x/32, bits 8(x mod 8)+7 to 8(x mod 8). Beat b of a packet is therefore
+written to row 4s + b of all four regfiles in one cycle. Each regfile has its
+own read address, so one read returns the four consecutive 8-byte words that
+hold any 25-byte window. Rows 32 to 63 are not used.
+
+Each slot keeps a mask of the beats written to it. Bytes of beats not written,
+and bytes past byte 127, read as zero.
+
+Frame schedule
+==============
+
+Each partition runs a free-running frame of 7 cycles, counted from the end of
+its core reset. A packet starts its walk at the first frame boundary S at or
+after cycle 6, when its fourth beat has been written, so every lookahead read
+sees the whole header. Lookup k (0 to 5) is issued at S + 5k. Because 5k mod 7
+takes six different values for k = 0 to 5, lookups of packets that start in
+different frames never meet, and one phase of every frame is free. Each
+single-port table memory has its own free phase, which serves APB reads and
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - read at
+     - free phase
+   * - bitmaps, node descriptors
+     - S + 5k
+     - 2
+   * - lookahead header copy
+     - S + 5k + 1
+     - 3 (unused: the copy is written on its own port)
+   * - transition entries
+     - S + 5k + 3
+     - 5
+   * - extract programs
+     - S + 5k + 5
+     - 0
+   * - extraction header copy
+     - S + 5k + 6 and S + 8
+     - none (read-only port)
+
+Phases count edges from the frame boundary. Times in this section are the
+clock edges at which a memory captures its address, relative to cycle 0, the
+cycle in which the packet's first beat is at the west pins of the top.
+
+Slots and vector registers
+--------------------------
+
+Frames are numbered modulo 40. A packet whose walk starts at the boundary of
+frame F uses header slot F mod 8 and vector register F mod 5. A slot is held
+from the first header write, at cycle 3, to the last window read at S + 31,
+which is at most cycle 43. A vector register is held from its first write at
+S + 8 to the release of the second vector beat at cycle 47. The next packet
+that can use the same slot starts 56 cycles later and the next to use the same
+vector register 35 cycles later, so neither is reused early. At most 6 slots
+and 5 vector registers are in use at once.
+
+Transition loop
+===============
+
+A walk keeps a cursor, the byte offset of the current header. It starts at 0
+at the tenant's root node. Lookup k uses cursor c(k) at node n(k) and returns
+in five cycles:
+
+1. At S + 5k the bitmaps and the node descriptor of n(k) are read. In cycle 1
+   the lookahead position q = c(k) + lookahead offset is formed, limited to
+   127, and addresses the lookahead copy, which is read at S + 5k + 1. Each of
+   the 16 chunks of 16 bitmap bits is counted, and the bitmap and the counts
+   are registered.
+2. The byte pair at q and q + 1 is read as a 16-bit big-endian number, and the
+   field of the descriptor's width at its bit offset is taken from it as the
+   index i (0 to 255). The 16 prefix counts, already added to the child base,
+   and the total count are formed, and the index's upper half selects one
+   chunk and its prefix count. These are registered.
+3. The chunk is masked below the low half of the index, counted and added.
+   When bit i of the bitmap is set the entry address is child base plus the
+   number of set bits below i. Otherwise it is the default entry, child base
+   plus the total count. The transition memory is read at S + 5k + 3.
+4. The entry is read and registered.
+5. The next node drives the bitmap and descriptor addresses for S + 5k + 5.
+
+Every stage starts at a macro output or a register and ends at a macro input or
+a register. The cursor for the next lookup is c(k+1) = min(c(k) + advance, 127).
+
+A walk ends after a terminal entry or after six lookups. The number of lookups
+taken is L (1 to 6). The cursor then stays at c(L): a terminal entry's advance
+is applied, so the steps after the walk see the bytes that follow the last
+header identified. A cursor that would pass byte 127 saturates at 127 and sets
+the saturation flag.
+
+Extraction
+==========
+
+Each packet has seven extraction steps. In each, every enabled move of the
+step copies its bytes from the step's window into the vector. The program
+memory is read at S + 5k + 5 for every k from 0 to 5, whatever the walk's
+length. For k < L, the entry of lookup k names the program. From k = L on, the
+next-program field of the word read for k - 1 does.
+
+The step of word k (step A) runs at S + 5k + 6 and its window starts at header
+byte min(c(k) + window offset A, 127), with c(k) = c(L) for k >= L. The word
+read for k = 0 also holds step B, the seventh step, which runs at S + 8 with
+its window at min(window offset B, 127), since c(0) = 0. Step B of any other
+word is ignored. The seven steps take seven different phases, so the
+extraction copy serves one step per cycle.
+
+Window byte j (0 to 24) is header byte base + j, read as zero when that is past
+byte 127 or lies in a beat that was not written. A move copies window bytes
+source to source + length - 1, in order, to vector bytes destination to
+destination + length - 1. Window bytes past 24 read as zero, and vector bytes
+from 60 on are never written by a move. Moves of one step that write the same
+vector byte leave the bitwise OR of their bytes. A later step overwrites what
+an earlier one wrote. The read of a step's window at S + 5k + 6 is followed
+by the field select, registered at S + 5k + 7, and the vector write at
+S + 5k + 8. The last vector write is at S + 33.
+
+Each packet has its own vector register, cleared at its first write. A packet
+with no tenant has no walk and no extraction, and leaves a vector of zeros with
+its status word.
+
+Errors and status
+=================
+
+A beat without ``hdr_sop`` outside a packet is a stray beat. It is ignored and
+counted as a framing error. A packet whose beats stop before the fourth, or
+that is cut by a new ``hdr_sop``, has a framing error. It is still parsed, with
+its missing beats read as zero, and leaves at the usual cycle with its framing
+flag set.
+
+A first beat less than 7 cycles after the first beat of the last accepted
+packet on the same port is dropped with the rest of its packet and counted,
+because it would meet the accepted packet's schedule. Dropped packets don't
+restart the count, so a source at 5-cycle spacing loses every other packet.
+Up to three beats without ``hdr_sop`` that follow a dropped first beat belong
+to the dropped packet and are discarded without a further count. A new
+``hdr_sop`` inside a packet always falls within 7 cycles of that packet's
+start, so it is dropped and the packet it cuts has a framing error.
+
+Every accepted packet, errored or not, leaves at the fixed cycle. Its status
+word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - final node: the next-node field of the last entry read (0 with no tenant)
+   * - 11:8
+     - tenant (0 with no tenant)
+   * - 14:12
+     - lookups taken, L (0 with no tenant)
+   * - 16
+     - framing error
+   * - 17
+     - no tenant
+   * - 18
+     - walk limit: six lookups without a terminal entry
+   * - 19
+     - cursor saturated: some c(k) + advance passed 127
+   * - 20
+     - exception: an entry read by the walk had its exception bit set
+   * - 15, 31:21
+     - zero
+
+Status bits 8j+7 to 8j are vector byte 60 + j.
+
+Each partition counts accepted packets, dropped first beats, framing errors
+(stray beats and packets with a framing error) and packets with no tenant, in
+32-bit counters that wrap and are cleared by the core reset.
+
+Latency
+=======
+
+Cycle 0 is the cycle in which the first beat is at the west pins. Every packet
+leaves on the same cycle after its first beat, set by the worst frame
+alignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - top input register, beat 0
+     - 1
+   * - tenant match registered in the top
+     - 2
+   * - partition input register, beats 0 to 3
+     - 2 to 5
+   * - tenant, root and hit registered in the partition, with beat 1
+     - 3
+   * - beats 0 to 3 written in both copies
+     - 3 to 6
+   * - first frame boundary S
+     - 6 to 12
+   * - entry of lookup 5 registered
+     - S + 29
+   * - last vector write
+     - S + 33
+   * - partition output register, beats 0 and 1
+     - 46, 47
+   * - top output register, beats 0 and 1
+     - 47, 48
+   * - last vector beat at the east pins, worst case S = 12
+     - 48
+
+The fixed latency is 48 cycles, the limit, so no stage can be added without
+removing one. The stages that can be taken out if one must be added are the
+partition input register and the partition output register. A packet that
+started early waits in its vector register.
+
+Table access
+============
+
+The APB bridge answers accesses to its own registers in the ``pclk`` domain and
+passes every table access across to the ``clk`` domain. The table bus carries
+one 32-bit word at a time from a root register in the north strip, through one
+register per partition row, to the partitions. Address, data and
+``tbl_write`` are shared by the two partitions of a row. ``tbl_sel`` is a
+one-cycle request strobe decoded for each partition. A partition serves the
+request and answers with a one-cycle ``tbl_ack``, with ``tbl_rdata`` valid in
+the same cycle (zero on a write). Read data returns through a registered OR of
+the rows. The acknowledges return one wire a partition, and the bridge ends a
+request when every partition it selected has acknowledged.
+
+A partition serves a request to a table memory at that memory's next free
+phase, and a request to a staging or status register in the next cycle. A
+lookup sees a table write when the write's edge comes before the lookup's read
+edge. Because the APB crossing is asynchronous, software cannot place a write
+at a given edge, so a walk that runs while its tables are written can see old
+and new entries mixed. Each entry is written in one edge, so no lookup reads a
+partly written entry.
+
+Wide entries (bitmaps, transition entries and programs) are written through a
+staging register of eight words. Software writes the words, then writes the
+entry's table address to the commit register, and the partition writes the
+entry from the staging register in the entry's next free phase. A bitmap takes
+staging words 0 to 7, a transition entry words 0 and 1, and a program word all
+eight. The staging register keeps its words after a commit and through both
+resets, so a commit can be repeated. Node descriptors are written directly.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+``clk`` times the whole core. ``pclk`` times the APB bridge, its registers and
+its half of the crossing. The two clocks are asynchronous. In mode shift
+``clk`` runs at 10 ns and ``scan_en`` is 1.
+
+Register banks with a shared enable are clocked through the kit's ICG behind a
+wrapper, with ``scan_en`` on its test enable. A register with a reset value is
+never behind a gate whose enable leaves out the reset.
+
+Resets
+------
+
+Resets are synchronous inside the design, because ASAP7's scan flops have no
+asynchronous reset. Each reset input is brought into each clock domain by a
+two-flop synchronizer. ``rst_n`` must be held low for at least 4 ``clk``
+cycles and ``presetn`` for at least 2 ``pclk`` cycles.
+
+The core reset leaves the ``clk`` synchronizer into a reset pipeline of two
+registers, whose last stage resets the partitions, the top's ``clk`` registers
+and the bridge's ``clk`` half. The core leaves reset 3 to 5 cycles after
+``rst_n`` rises, as the synchronizer samples it.
+
+``rst_n`` alone clears the core's state: packets in flight are lost and
+``phv_valid`` is 0 during the reset. It clears the tenant table's valid bits.
+Table contents in SRAM and the staging registers survive it. While the core is
+in reset the west ports take no beat. After the reset, ingress takes nothing
+until it sees ``hdr_valid`` with ``hdr_sop``, and the spacing check starts
+clear. A packet whose first beat arrives 6 or more cycles after ``rst_n``
+rises is parsed. One that arrives earlier can be lost, and its later beats can
+count as stray beats.
+
+``presetn`` alone resets the bridge. The core keeps parsing with its tables.
+While ``presetn`` is low the bridge accepts no transfer and drives
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` to 0.
+
+APB crossing
+------------
+
+A transfer is held in ``pclk`` registers and announced to the ``clk`` domain
+by a request toggle through a two-flop synchronizer. The ``clk`` half copies
+the held address and data as qualified data, does the access, holds the read
+data, and completes the transfer by an acknowledge toggle back through a
+two-flop synchronizer. A transfer is outstanding while the two toggles differ.
+
+A reset of one domain alone must neither make a toggle edge nor lose one, and
+either reset can be as short as its minimum width, which is shorter than a
+period of the other clock. The bridge therefore keeps a hold state in the
+``clk`` half, with a four-phase handshake across the domains:
+
+1. ``hold`` is set in the ``clk`` domain while the core reset or the
+   synchronized ``presetn`` is asserted.
+2. The ``pclk`` half sees ``hold`` through its synchronizer as core-ready low.
+   From then on every table access ends at once with ``apb_pslverr`` and no
+   effect, and a transfer that was outstanding ends the same way.
+3. The ``clk`` half clears ``hold`` only when neither reset is asserted and
+   it has seen core-ready low come back from ``pclk``.
+4. Core-ready rises in ``pclk`` when the cleared ``hold`` arrives there.
+
+While ``hold`` is set, the ``clk`` half does no access and makes its
+acknowledge toggle follow the synchronized request toggle, so every request
+made before or during the reset is absorbed without effect. Because ``hold``
+stays set until the ``pclk`` half has seen it, a short core reset between two
+``pclk`` edges still reaches the bridge, and because the ``clk`` half leaves
+its hold only after the ``pclk`` registers have been cleared, a short
+``presetn`` cannot leave the two halves out of step. The bridge starts a new
+table access only while core-ready is high and no transfer is outstanding.
+
+A write that was outstanding when the core entered reset ends with
+``apb_pslverr`` whether or not it had reached the table. Every table write is
+idempotent (a commit writes the staging register again), so software repeats
+it.
+
+Floorplan and clocking
+======================
+
+The die is about 1:2, with west and east the long edges. Partitions stand in
+two columns and four rows, all in orientation R0. Row r holds ``u_part2r`` in
+the west column and ``u_part2r+1`` in the east column. Channels between
+partitions are 12 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - first size (um)
+     - contents
+   * - partition
+     - 155 x 155
+     - 53% of its core in cells and macros
+   * - west strip
+     - 12 x 692
+     - input registers, tenant table and match
+   * - east strip
+     - 12 x 692
+     - output registers
+   * - north strip
+     - 24 x 346
+     - APB bridge, crossings, reset synchronizers, table bus root, scan ports
+   * - south strip
+     - 12 x 346
+     - crossing input bus of row 3
+   * - row channels, spine
+     - 12 wide
+     - crossing buses, table bus, clock, reset, scan
+   * - die
+     - about 346 x 692
+     -
+
+The west partition's inputs and the east partition's outputs abut their
+strips. The east partition's input bus crosses west to east in the channel
+below its row, and the west partition's output bus in the channel above its
+row. Partition input pins are spread over the south half of the west edge and
+output pins over the north half of the east edge. The top routes M7 over the
+partitions for vertical runs. Each crossing is a single cycle from a top
+register to a partition register.
+
+Inside a partition data flows west to east. The macros stand in columns
+between three vertical logic channels, each macro facing the channel whose
+logic it serves:
+
+- the front-end channel holds the lookahead byte select and the cursor, faced
+  by the lookahead copy and the node descriptors;
+- the loop channel holds the prefix counts and the popcount, faced by both
+  bitmaps and both transition memories;
+- the extraction channel holds the extractors, faced by the program memory and
+  the extraction copy, with the vector registers and the output by the east
+  edge.
+
+Only the index, child base, next node and cursor advance pass between the
+front-end and loop channels. The fakeram pins are all on the macro's west edge
+on M4, with M1 to M4 obstructed, so M5 and M6 pass over them.
+
+The core clock enters at the middle of the north edge. The top's tree runs a
+trunk down the spine and a branch along each row channel to the partitions'
+clock pins, at the middle of their north edges, and to the strip registers. It
+is balanced against the insertion delay that the partitions' Liberty views
+give.
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins
+on M6, and route signals on M1 to M6. The top adds M7 straps and an M8 and M9
+mesh and routes signals on M1 to M7. Power is fed at a bump array on M9 with a
+pitch of at most 40 um on each rail. The static drop limit of 3% per rail is
+shared out as 0.5% to the partition and 2.5% to the top. Every SRAM macro
+counts 3 mW, and each partition instance counts in the top's analysis with the
+power of its own run, SRAMs included.
+
+Sizes and margins
+=================
+
+Latency
+-------
+
+The walk cannot start before the fourth beat is written at cycle 6, and waits
+up to 6 more cycles for a frame boundary, so S is 6 to 12. The last of the six
+lookups is issued at S + 25 and its program read at S + 30. The last step
+reads its window at S + 31, selects at S + 32 and writes the vector at S + 33.
+The partition output register and the top output register add two cycles for
+each beat, so the second beat reaches the east pins at S + 36, which is 48 for
+S = 12.
+
+Slots and vector registers
+--------------------------
+
+Packets start at least 7 cycles apart, so at most one walk starts in each
+frame. A header slot is held from cycle 3 to at most cycle 43, 41 cycles, which
+covers at most 6 frames. A vector register is held from S + 8 to cycle 47,
+which is at most 33 cycles for S = 6, so at most 5 packets hold one at once.
+Eight slots give a power-of-two row address and 5 registers are the fewest
+that work.
+
+Stage margins
+-------------
+
+Each stage of the flow closes at zero slack with its own setup margin on top
+of the sign-off uncertainty of 28 ps: 95 ps at placement, 57 ps after clock
+tree synthesis and 29 ps after global route. These are 10%, 6% and 3% of
+941 ps, rounded up.
