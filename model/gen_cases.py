@@ -1109,6 +1109,21 @@ def case_core_reset():
         for _ in range(10):
             case.packet(port, cycle, header())
             cycle += 7
+
+    # a short reset with walks in flight, then traffic at once
+    fall = max(item.cycle for item in case.beats) + 100
+    for port in range(PORTS):
+        cycle = fall - 90 + port
+        while cycle < fall:
+            if not fall - 48 <= cycle <= fall - 39:
+                case.packet(port, cycle, header())
+            cycle += 7
+    case.core_reset(fall, 5)
+    for port in range(PORTS):
+        cycle = fall + 5 + 6 + port
+        while cycle < fall + 80:
+            case.packet(port, cycle, header())
+            cycle += 7
     last = max(item.cycle for item in case.beats)
     case.wait_until(last + 120)
     read_counters(case)
