@@ -513,23 +513,31 @@ either reset can be as short as its minimum width, which is shorter than a
 period of the other clock. The bridge therefore keeps a hold state in the
 ``clk`` half, with a four-phase handshake across the domains:
 
-1. ``hold`` is set in the ``clk`` domain while the core reset or the
-   synchronized ``presetn`` is asserted.
-2. The ``pclk`` half sees ``hold`` through its synchronizer as core-ready low.
-   From then on every table access ends at once with ``apb_pslverr`` and no
-   effect, and a transfer that was outstanding ends the same way.
-3. The ``clk`` half clears ``hold`` only when neither reset is asserted and
-   it has seen core-ready low come back from ``pclk``.
-4. Core-ready rises in ``pclk`` when the cleared ``hold`` arrives there.
+1. ``hold`` is set in the ``clk`` domain while the core reset or ``presetn``
+   is asserted. ``presetn`` reaches the ``clk`` domain from its ``pclk``
+   synchronizer through a second synchronizer and one register, so the
+   ``clk`` half never leaves a ``presetn`` before the ``pclk`` half has.
+2. The ``pclk`` half sees ``hold`` through its synchronizer and drops
+   core-ready. From then on every table access ends at once with
+   ``apb_pslverr`` and no effect, and a transfer that was outstanding ends the
+   same way. It returns what it has seen of ``hold`` as an echo.
+3. The ``clk`` half clears ``hold`` only when neither reset is asserted, the
+   echo of ``hold`` has come back from ``pclk``, and no table access it
+   started is still in flight on the table bus.
+4. Core-ready rises in ``pclk`` when the cleared ``hold`` arrives there, and
+   only after ``pclk`` has seen ``hold`` set at least once since its own
+   reset.
 
-While ``hold`` is set, the ``clk`` half does no access and makes its
+While ``hold`` is set, the ``clk`` half starts no access and makes its
 acknowledge toggle follow the synchronized request toggle, so every request
-made before or during the reset is absorbed without effect. Because ``hold``
-stays set until the ``pclk`` half has seen it, a short core reset between two
-``pclk`` edges still reaches the bridge, and because the ``clk`` half leaves
-its hold only after the ``pclk`` registers have been cleared, a short
-``presetn`` cannot leave the two halves out of step. The bridge starts a new
-table access only while core-ready is high and no transfer is outstanding.
+made before or during the reset is absorbed without effect and ends with
+``apb_pslverr``. Because ``hold`` stays set until the ``pclk`` half has seen
+it, a short core reset between two ``pclk`` edges still reaches the bridge,
+and because the ``clk`` half leaves its hold only after the ``pclk`` registers
+have been cleared, a short ``presetn`` cannot leave the two halves out of
+step. The bridge starts a new table access only while core-ready is high and
+no transfer is outstanding. ``rst_n`` is also synchronized into ``pclk``, so
+that core-ready falls at once on a long core reset.
 
 A write that was outstanding when the core entered reset ends with
 ``apb_pslverr`` whether or not it had reached the table. Every table write is
@@ -641,3 +649,11 @@ Each stage of the flow closes at zero slack with its own setup margin on top
 of the sign-off uncertainty of 28 ps: 95 ps at placement, 57 ps after clock
 tree synthesis and 29 ps after global route. These are 10%, 6% and 3% of
 941 ps, rounded up.
+
+Extractors
+----------
+
+Each extractor adds about 2,560 cells to a partition at synthesis. With
+``EXTRACTORS`` at 2 to 6 the synthesized partition has 20,407, 22,532,
+25,231, 27,762 and 30,365 cells (macros and clock gates included), so 4 comes
+nearest the 24,000 cells of the estimate and is the value built.
