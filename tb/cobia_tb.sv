@@ -353,6 +353,9 @@ module cobia_tb;
 
   // apb requester
 
+  // access cycles of the last transfer, pready included
+  int response_cycles = 0;
+
   // every input changes at a falling edge, so that no simulator orders a bench assignment against the
   // design's flops; pready is taken at the rising edge that ends the access
   // status: 0 completed, 1 cut by presetn after the setup, 2 not started because presetn was low
@@ -406,6 +409,7 @@ module cobia_tb;
     end
 
     // the transfer ends at this edge
+    response_cycles = waited + 1;
     error = apb_pslverr;
     read_data = apb_prdata;
     if (verbose)
@@ -491,8 +495,8 @@ module cobia_tb;
 
   // a write that a reset may cut or end with pslverr, judged by its caller
   task automatic unchecked_write(input logic [19:0] address, input logic [31:0] data, output bit error,
-                                 output int status);
-    apb_request(1'b1, address, data, 32'h0, 4'hf, 1'b0, 1'b0, "", 1'b0);
+                                 output int status, input bit now = 1'b0);
+    apb_request(1'b1, address, data, 32'h0, 4'hf, 1'b0, 1'b0, "", now);
     error = response_error;
     status = response_status;
   endtask
@@ -687,6 +691,10 @@ module cobia_tb;
 
   function automatic logic [19:0] stage_address(input int partition, input int word);
     return 20'h80000 + 20'(partition) * 20'h10000 + 20'h08000 + 20'(word) * 20'h4;
+  endfunction
+
+  function automatic logic [19:0] node_address(input int partition, input int node);
+    return 20'h80000 + 20'(partition) * 20'h10000 + 20'h02000 + 20'(node) * 20'h4;
   endfunction
 
   function automatic logic [19:0] tenant_key_address(input int entry);
@@ -890,6 +898,68 @@ module cobia_tb;
     write_once(target, pattern(scenario, 3), label);
   endtask
 
+  // a write that ended without pslverr took effect; one that ended with it may have or not
+  task automatic check_outcome(input logic [19:0] target, input logic [31:0] old_value, input logic [31:0] new_value,
+                               input bit error, input string label);
+    logic [31:0] value;
+    read_value(target, value, label);
+    if (!error && value !== new_value)
+      fail($sformatf("%s: write to 0x%05h ended without pslverr but left 0x%08h, expected 0x%08h", label, target, value, new_value));
+    else if (error && value !== old_value && value !== new_value)
+      fail($sformatf("%s: write to 0x%05h ended with pslverr and left 0x%08h, expected 0x%08h or 0x%08h", label, target,
+                     value, old_value, new_value));
+  endtask
+
+  // The short second reset falls while core-ready comes back from the first, so the node write can
+  // end with pslverr before its acknowledge is in, and the staging write after it must wait for that
+  // acknowledge. The third reset meets the wait. ID, read right after, must still answer in the
+  // first access cycle.
+  task automatic repeated_core_reset(input int scenario, input int first_delay, input int second_delay);
+    string       label = $sformatf("core resets %0d and %0d clk cycles apart, scenario %0d", first_delay, second_delay,
+                                   scenario);
+    logic [19:0] node = node_address(PORTS - 1 - scenario % 2, scenario % 256);
+    logic [19:0] stage = stage_address(scenario % PORTS, scenario % 8);
+    bit          node_error;
+    bit          stage_error;
+    int          status;
+    expect_write(node, pattern(scenario, 1), 4'hf, 1'b0, {label, ", node write before the resets"});
+    expect_write(stage, pattern(scenario, 1), 4'hf, 1'b0, {label, ", staging write before the resets"});
+
+    // long reset, released just after a pclk edge
+    @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    fork
+      begin
+        repeat (3) @(posedge pclk);
+        unchecked_write(node, pattern(scenario, 2), node_error, status);
+        unchecked_write(stage, pattern(scenario, 2), stage_error, status, 1'b1);
+        expect_read(ID_ADDRESS, DESIGN_ID, 32'hffffffff, 1'b0, {label, ", ID after the writes"}, 1'b1);
+        if (response_cycles != 1)
+          fail($sformatf("%s: ID after the writes answered in access cycle %0d, not 1", label, response_cycles));
+      end
+      begin
+        repeat (first_delay) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (5) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (second_delay - 5) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (16) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+
+    wait_core_ready(label);
+    check_outcome(node, pattern(scenario, 1), pattern(scenario, 2), node_error, label);
+    check_outcome(stage, pattern(scenario, 1), pattern(scenario, 2), stage_error, label);
+    write_once(node, pattern(scenario, 3), label);
+  endtask
+
   // the parts run as processes of their own, one after the other, because a simulator that inlines
   // tasks would otherwise build one very long process
   int directed_part = 0;
@@ -930,6 +1000,21 @@ module cobia_tb;
     for (delay = 1; delay <= 57; delay += 4)
       apb_reset_sweep(63 + delay, delay, delay % 16 == 9 ? 5 : 2);
     directed_part = 5;
+  end
+
+  // the third reset falls 61, 64 or 67 clk cycles after the first rises
+  initial begin : directed_repeated_core
+    int first_delay;
+    int total;
+    int scenario = 130;
+    wait (directed_part == 5);
+    for (first_delay = 18; first_delay <= 24; first_delay++) begin
+      for (total = 61; total <= 67; total += 3) begin
+        repeated_core_reset(scenario, first_delay, total - first_delay);
+        scenario++;
+      end
+    end
+    directed_part = 6;
   end
 
   // clocks
@@ -1019,7 +1104,7 @@ module cobia_tb;
     apb_monitor = 1'b1;
     if (directed) begin
       directed_part = 1;
-      wait (directed_part == 5);
+      wait (directed_part == 6);
     end else begin
       run_commands();
     end
