@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/cobia_prs/config.mk",
     "sdc": [
-      "constraints/cobia_prs.func.sdc",
-      "constraints/cobia_prs.shift.sdc"
+      "constraints/cobia_prs.func.sdc"
     ]
   },
   "goal": {

@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/cobia_part/config.mk",
     "sdc": [
-      "constraints/cobia_part.func.sdc",
-      "constraints/cobia_part.shift.sdc"
+      "constraints/cobia_part.func.sdc"
     ]
   },
   "goal": {

@@ -14,6 +14,14 @@ sdc = ["constraints/cobia_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/cobia_part.shift.sdc"]
 
+# the crossing to a top register is split evenly at the pin (specification, section Sizes and margins)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["views/fakeram_256x128.v"]
