@@ -170,7 +170,7 @@ All partition ports are in the ``clk`` domain.
      - in
      - 1, 4, 8
      - west, south half
-     - tenant match, sampled in the cycle after the first beat
+     - tenant match, sampled in the second cycle after the first beat
    * - ``phv_valid``, ``phv_sop``, ``phv_data``
      - out
      - 1, 1, 256
@@ -197,8 +197,9 @@ All partition ports are in the ``clk`` domain.
      - north
      - scan chains 0 to 7
 
-``hdr_hit``, ``hdr_tenant`` and ``hdr_root`` are sampled in the cycle after a
-beat with ``hdr_sop``, whether or not a second beat comes. ``hdr_hit`` is 0
+``hdr_hit``, ``hdr_tenant`` and ``hdr_root`` are sampled in the second cycle
+after a beat with ``hdr_sop`` (with the third beat), whether or not more beats
+come. ``hdr_hit`` is 0
 when the packet matched no tenant. A partition sends no second request
 strobe before the first is acknowledged.
 
@@ -294,11 +295,12 @@ Entry i (0 to 15) has two registers. Both reset to 0 with the core reset.
      - RW
      - 7:0 port mask, 15:8 root node, 30:16 reserved (read 0), 31 valid
 
-Each register is written in one ``clk`` cycle. A packet whose first beat is in
-the top's input register in that cycle is matched against the old value, and
-one in the next cycle against the new. An entry is changed safely by clearing
-its valid bit, writing ``TENANT_KEY``, and writing ``TENANT_ACT`` with the
-valid bit set.
+Each register is written in one ``clk`` cycle. The match reads an entry's
+VLAN ID and mask in the cycle after the first beat enters the top's input
+register, and the rest of the entry in the cycle after that, so a packet whose
+match spans a write can see old and new fields mixed. An entry is changed
+safely by clearing its valid bit, writing ``TENANT_KEY``, and writing
+``TENANT_ACT`` with the valid bit set.
 
 Partition tables and registers
 ------------------------------
@@ -380,7 +382,7 @@ These are the outcomes where requests can meet on one address or resource.
    * - a wide entry partly staged when a reset comes
      - the staging register keeps its words through both resets
    * - a tenant table write during a match
-     - a first beat matched in the cycle of the write sees the old register value, later ones the new; the two registers of an entry change one at a time
+     - the match reads the VLAN ID and mask one cycle before the other fields, so a match that spans a write can mix old and new fields; an entry is changed safely with its valid bit cleared
    * - two writes to one table entry
      - applied in the order of their APB transfers, one transfer at a time
    * - a broadcast write

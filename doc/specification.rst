@@ -82,7 +82,10 @@ when it is valid, bit p of its port mask is set, and its tag mode holds:
      - no packet
 
 The lowest-numbered matching entry gives the packet's tenant (its index) and
-root node. When no entry matches, the packet has no tenant: the partition is
+root node. The match takes two cycles: the VLAN ID is compared with every
+entry's key in the cycle after the first beat enters the top, and the tag mode,
+port mask, priority and root follow in the next cycle. The partition samples
+the result in the second cycle after the first beat. When no entry matches, the packet has no tenant: the partition is
 told so by ``hdr_hit`` = 0, skips the walk and the extraction, and releases a
 vector of zeros at the usual cycle with the no-tenant flag set in its status
 word. A core reset clears every valid bit, so until the table is loaded again
@@ -403,12 +406,14 @@ alignment.
      - cycle
    * - top input register, beat 0
      - 1
-   * - tenant match registered in the top
+   * - VLAN compare registered in the top
      - 2
+   * - tenant match registered in the top
+     - 3
    * - partition input register, beats 0 to 3
      - 2 to 5
-   * - tenant, root and hit registered in the partition, with beat 1
-     - 3
+   * - tenant, root and hit taken by the partition, with beat 2
+     - 4
    * - beats 0 to 3 written in both copies
      - 3 to 6
    * - first frame boundary S

@@ -61,10 +61,13 @@ module cobia_ingress (
       valid_q <= hdr_valid;
       sop_q <= hdr_sop;
     end
-    packet_hit <= hdr_hit;
-    packet_tenant <= hdr_tenant;
-    packet_root <= hdr_root;
   end
+
+  // The top's match arrives in the second cycle after the first beat, the cycle in which the
+  // scheduler takes it, so it is not registered here.
+  assign packet_hit = hdr_hit;
+  assign packet_tenant = hdr_tenant;
+  assign packet_root = hdr_root;
 
   // framing and spacing
   logic [2:0] packet_slot;

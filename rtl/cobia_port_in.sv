@@ -48,6 +48,19 @@ module cobia_port_in (
     part_data <= hdr_data;
   end
 
+  // The match reads its own copy of the tag bytes (12 to 15), taken only from first beats, so that
+  // it can sit by the tenant table in the west strip while the crossing register sits by the
+  // partition. The enable also keeps synthesis from merging the copy into part_data.
+  logic [7:0][31:0] match_bytes;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 8; port++) begin
+      if (hdr_valid[port] && hdr_sop[port]) begin
+        match_bytes[port] <= hdr_data[port][127:96];
+      end
+    end
+  end
+
   // tenant table writes
   // Each register has its own clock gate, opened by a write to it or by the core reset.
   for (genvar entry = 0; entry < TENANTS; entry++) begin : g_entry
@@ -116,28 +129,41 @@ module cobia_port_in (
   end
 
   // tenant match
+  // The match takes two cycles: the VLAN compare against every key, then the mode, port mask,
+  // priority and root. The partition samples the result in the second cycle after the first beat.
   for (genvar port = 0; port < 8; port++) begin : g_port
     logic [15:0]        ethertype;
     logic               vlan_tagged;
     logic [11:0]        vlan;
+    logic [TENANTS-1:0] vlan_equal;
+    logic               vlan_tagged_q;
+    logic [TENANTS-1:0] vlan_equal_q;
     logic [TENANTS-1:0] entry_match;
     logic               hit;
     logic [3:0]         tenant;
     logic [7:0]         root;
 
-    assign ethertype = {part_data[port][103:96], part_data[port][111:104]};
-    assign vlan_tagged    = ethertype == 16'h8100 || ethertype == 16'h88A8;
-    assign vlan      = {part_data[port][115:112], part_data[port][127:120]};
+    assign ethertype = {match_bytes[port][7:0], match_bytes[port][15:8]};
+    assign vlan_tagged = ethertype == 16'h8100 || ethertype == 16'h88A8;
+    assign vlan      = {match_bytes[port][19:16], match_bytes[port][31:24]};
 
+    // vlan compare
+    for (genvar entry = 0; entry < TENANTS; entry++) begin : g_compare
+      assign vlan_equal[entry] = ((vlan ^ key_vlan[entry]) & key_mask[entry]) == 12'h000;
+    end
+
+    always_ff @(posedge clk) begin
+      vlan_tagged_q <= vlan_tagged;
+      vlan_equal_q <= vlan_equal;
+    end
+
+    // mode, port mask and priority
     for (genvar entry = 0; entry < TENANTS; entry++) begin : g_entry
-      logic vlan_equal;
       logic mode_match;
 
-      assign vlan_equal = ((vlan ^ key_vlan[entry]) & key_mask[entry]) == 12'h000;
-
       assign mode_match = key_mode[entry] == 2'd0
-                       || (key_mode[entry] == 2'd1 && vlan_tagged && vlan_equal)
-                       || (key_mode[entry] == 2'd2 && !vlan_tagged);
+                       || (key_mode[entry] == 2'd1 && vlan_tagged_q && vlan_equal_q[entry])
+                       || (key_mode[entry] == 2'd2 && !vlan_tagged_q);
 
       assign entry_match[entry] = mode_match && act_valid[entry] && act_ports[entry][port];
     end
