@@ -2,9 +2,9 @@ include = "signoff/cobia_part.limits.toml"
 design = "designs/cobia_part.json"
 
 [files]
-synth = "build/cobia_part/synth.v"
-odb = "build/cobia_part/final.odb"
-gds = "build/cobia_part/final.gds"
+synth = "build/flow/results/asap7/cobia_part/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cobia_part/base/6_final.odb"
+gds = "build/flow/results/asap7/cobia_part/base/6_final.gds"
 
 [[mode]]
 name = "func"

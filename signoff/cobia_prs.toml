@@ -2,9 +2,9 @@ include = "signoff/cobia_prs.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/cobia_prs/synth.v"
-odb = "build/cobia_prs/final.odb"
-gds = "build/cobia_prs/final.gds"
+synth = "build/flow/results/asap7/cobia_prs/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cobia_prs/base/6_final.odb"
+gds = "build/flow/results/asap7/cobia_prs/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,11 +14,34 @@ sdc = ["constraints/cobia_prs.func.sdc"]
 name = "shift"
 sdc = ["constraints/cobia_prs.shift.sdc"]
 
+# shift mode keeps the functional port budgets
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "phv_*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan ports take half the clk period outside in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
 [[macro]]
 name = "cobia_part"
-lef = "build/cobia_part/abstract/cobia_part.lef"
-gds = "build/cobia_part/final.gds"
-lib = { slow = "build/cobia_part/abstract/cobia_part_ss.lib", typical = "build/cobia_part/abstract/cobia_part_tt.lib", fast = "build/cobia_part/abstract/cobia_part_ff.lib" }
+lef = "build/flow/views/cobia_part.lef"
+gds = "build/flow/results/asap7/cobia_part/base/6_final.gds"
+lib = { slow = "build/flow/views/cobia_part_slow.lib", typical = "build/flow/views/cobia_part_typical.lib", fast = "build/flow/views/cobia_part_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
