@@ -76,7 +76,9 @@ switch $planted {
   }
 }
 
-if {[catch {source $::env(FLOW_SCRIPTS)/$check} message]} {
+# sourced as the flow sources its hooks, inside a procedure
+set ::env(FAULT_CHECK) $::env(FLOW_SCRIPTS)/$check
+if {[catch {source_env_var_if_exists FAULT_CHECK} message]} {
   puts "Error: $check stopped the flow on the planted $planted: $message"
   exit 1
 }

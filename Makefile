@@ -1,0 +1,120 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 4
+VT ?= LVT RVT SLVT
+
+FLOW_BUILD = build/flow
+empty :=
+TECH_DIR = $(CURDIR)/$(FLOW_BUILD)/tech/$(subst $(empty) $(empty),_,$(strip $(VT)))
+VIEWS = $(CURDIR)/$(FLOW_BUILD)/views
+PART_RESULTS = $(FLOW_BUILD)/results/asap7/cobia_part/base
+TOP_RESULTS = $(FLOW_BUILD)/results/asap7/cobia_prs/base
+CHECKS = $(FLOW_BUILD)/checks
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+MACRO_LEFS = $(foreach m,fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64,$(KIT_LEF)/$(m).lef)
+CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,$(VT),$(KIT_LEF)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+
+.PHONY: all
+all: place-part abstract-part place-top check-floorplan check-floorplan-fails check-flow-faults pictures
+
+# technology set-up
+# Each list of threshold flavours has its own set-up. The flow does not see a change of the list, so it
+# needs make clean-flow after one.
+$(TECH_DIR)/tech.mk: flow/scripts/tech_setup.py
+	$(PYTHON) flow/scripts/tech_setup.py --platform $(FLOW_HOME)/platforms/asap7 --vt $(VT) --out $(TECH_DIR)
+
+include $(TECH_DIR)/tech.mk
+
+# The platform sets DONT_USE_CELLS after a design's configuration, so it can only be replaced here.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	NUM_CORES=$(NUM_CORES) TECH_DIR=$(TECH_DIR) ASAP7_USE_VT='$(VT)' DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)'
+PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_part/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_prs/config.mk PARTITION_VIEWS=$(VIEWS)
+
+# partition
+.PHONY: synth-part place-gp-part place-part abstract-part timing-part
+synth-part:
+	$(PART) synth
+
+place-gp-part: synth-part
+	$(PART) 3_3_place_gp
+
+place-part: synth-part
+	$(PART) place
+
+# one corner a session, from the constraints without driving cells; the slow session writes the LEF last
+abstract-part: place-part
+	$(MAKE) --no-print-directory $(VIEWS)/cobia_part.lef
+
+$(VIEWS)/cobia_part.lef: $(PART_RESULTS)/3_place.odb flow/scripts/abstract.tcl constraints/cobia_part.sdc
+	for corner in fast slow; do \
+		$(PART) run CORNERS=$$corner FLOW_STAGE=abstract ABSTRACT_DIR=$(VIEWS) \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+timing-part: place-part
+	$(PART) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing
+
+# top, on the partition's views
+.PHONY: synth-top place-top timing-top
+synth-top: abstract-part
+	$(TOP) synth
+
+place-top: synth-top
+	$(TOP) place
+
+timing-top: place-top
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing
+
+# floorplan and scan targets of the placed partition
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: place-part
+	openroad -python -exit scripts/check_floorplan.py $(PART_RESULTS)/3_place.odb flow/cobia_part/config.mk
+
+# a copy of the configuration that routes on M7 must fail
+check-floorplan-fails: place-part
+	mkdir -p $(CHECKS)
+	sed -e 's|^include .*common.mk$$|include $(CURDIR)/flow/common.mk|' \
+		-e 's|^export MAX_ROUTING_LAYER = .*|export MAX_ROUTING_LAYER = M7|' \
+		flow/cobia_part/config.mk > $(CHECKS)/wrong_layer.mk
+	if openroad -python -exit scripts/check_floorplan.py $(PART_RESULTS)/3_place.odb $(CHECKS)/wrong_layer.mk \
+		> $(CHECKS)/wrong_layer.log 2>&1; then \
+		echo "check_floorplan passed a configuration that routes on M7"; exit 1; fi
+	grep -q "FAIL signal routing M2 to M7" $(CHECKS)/wrong_layer.log
+	@echo "check_floorplan fails as it should on $(CHECKS)/wrong_layer.mk"
+
+# each flow check stops the flow on a planted fault
+FAULTS = unmatched_name unconstrained_endpoint illegal_macro open_supply
+.PHONY: check-flow-faults
+check-flow-faults: place-part
+	mkdir -p $(CHECKS)
+	for fault in $(FAULTS); do \
+		if $(PART) run FAULT=$$fault FAULT_DIR=$(CURDIR)/$(CHECKS) RUN_SCRIPT=$(CURDIR)/tests/cases/flow_faults.tcl \
+			RUN_LOG_NAME_STEM=fault_$$fault > $(CHECKS)/fault_$$fault.log 2>&1; then \
+			echo "the flow checks let $$fault through"; exit 1; fi; \
+		grep -q "^Error: .*$$fault" $(CHECKS)/fault_$$fault.log || { echo "$$fault failed for another reason"; exit 1; }; \
+		echo "the flow stops on $$fault"; \
+	done
+
+# layout pictures
+.PHONY: pictures picture-part picture-top
+pictures: picture-part picture-top
+
+picture-part: place-part
+	mkdir -p $(FLOW_BUILD)/pictures
+	PICTURE_ODB=$(PART_RESULTS)/3_place.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/cobia_part.def \
+		openroad -no_init -exit flow/scripts/write_def.tcl
+	klayout -zz -rd layout_def=$(FLOW_BUILD)/pictures/cobia_part.def -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" \
+		-rd halo=1.08 -rd png=$(FLOW_BUILD)/pictures/cobia_part.png -r flow/scripts/picture.py
+
+picture-top: place-top
+	mkdir -p $(FLOW_BUILD)/pictures
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/cobia_prs.def \
+		openroad -no_init -exit flow/scripts/write_def.tcl
+	klayout -zz -rd layout_def=$(FLOW_BUILD)/pictures/cobia_prs.def -rd lefs="$(CELL_LEFS) $(VIEWS)/cobia_part.lef" \
+		-rd halo=1.08 -rd png=$(FLOW_BUILD)/pictures/cobia_prs.png -r flow/scripts/picture.py
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
+		$(FLOW_BUILD)/views $(FLOW_BUILD)/checks $(FLOW_BUILD)/pictures $(FLOW_BUILD)/tech

@@ -1,0 +1,3 @@
+set mode func
+set clk_period 941
+source constraints/cobia_prs.sdc

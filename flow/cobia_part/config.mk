@@ -1,0 +1,13 @@
+export DESIGN_NAME = cobia_part
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cobia_part.func.sdc
+
+# floorplan
+export DIE_AREA = 0 0 155.52 155.52
+export CORE_AREA = 1.08 1.08 154.44 154.44
+export PLACE_DENSITY = 0.62
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,34 @@
+export DESIGN_NAME = cobia_prs
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cobia_prs.func.sdc
+
+# The partition is read as its Liberty cell, which has no parameters, so its RTL stays out.
+export VERILOG_FILES = $(filter-out %/cobia_part.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+# partition views, written from the placed partition
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/views
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/cobia_part.lef
+export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_slow.lib
+export FAST_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_fast.lib
+
+# floorplan
+# Strips and channels are whole multiples of 1.728 um, the common step of the site and of the M4, M5
+# and M6 pitches, so that every partition sits on the top's tracks.
+export TOP_WEST_STRIP = 12.096
+export TOP_EAST_STRIP = 12.096
+export TOP_NORTH_STRIP = 24.192
+export TOP_SOUTH_STRIP = 12.096
+export TOP_CHANNEL = 12.096
+export DIE_AREA = 0 0 347.328 694.656
+export CORE_AREA = 1.08 1.08 346.248 693.576
+export PLACE_DENSITY = 0.60
+
+# placement
+# Repair works on the worst 5% of the failing endpoints, as the stock flow suggests for run time.
+export TNS_END_PERCENT = 5
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,3 @@
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/check_constrained.tcl
