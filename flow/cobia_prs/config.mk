@@ -25,6 +25,9 @@ export CORE_AREA = 1.08 1.08 346.248 693.576
 export PLACE_DENSITY = 0.60
 
 # placement
+# The partitions obstruct M1 to M6 over most of the die, so the placer's routability estimate counts most
+# tiles as overflowed and inflates cells without converging. Congestion is judged at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
 # Repair works on the worst 5% of the failing endpoints, as the stock flow suggests for run time.
 export TNS_END_PERCENT = 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
