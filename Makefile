@@ -89,7 +89,7 @@ FAULTS = unmatched_name unconstrained_endpoint illegal_macro open_supply
 check-flow-faults: place-part
 	mkdir -p $(CHECKS)
 	for fault in $(FAULTS); do \
-		if $(PART) run FAULT=$$fault FAULT_DIR=$(CURDIR)/$(CHECKS) RUN_SCRIPT=$(CURDIR)/tests/cases/flow_faults.tcl \
+		if $(PART) run FAULT=$$fault FAULT_DIR=$(CURDIR)/$(CHECKS) RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_faults.tcl \
 			RUN_LOG_NAME_STEM=fault_$$fault > $(CHECKS)/fault_$$fault.log 2>&1; then \
 			echo "the flow checks let $$fault through"; exit 1; fi; \
 		grep -q "^Error: .*$$fault" $(CHECKS)/fault_$$fault.log || { echo "$$fault failed for another reason"; exit 1; }; \
@@ -118,3 +118,5 @@ picture-top: place-top
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
 		$(FLOW_BUILD)/views $(FLOW_BUILD)/checks $(FLOW_BUILD)/pictures $(FLOW_BUILD)/tech
+
+include test.mk

@@ -1,0 +1,25 @@
+# tests that CI runs: model, cases, bench and mutants, the partition through placement, early sign-off
+PYTEST ?= $(PYTHON) -m pytest
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT = build/signoff
+
+.PHONY: test test-model test-cases test-bench test-early
+test: test-model test-cases test-bench check-floorplan check-floorplan-fails check-flow-faults test-early
+
+test-model:
+	$(PYTEST) -q model/tests
+
+# the committed cases must be what the generator writes
+test-cases:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r build/cases tests/cases
+
+test-bench:
+	signoff run signoff/cobia_prs.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/test-prs -j $(SIGNOFF_CORES)
+	signoff run signoff/cobia_part.toml --only lock,design --out $(SIGNOFF_OUT)/test-part -j $(SIGNOFF_CORES)
+
+# constraints and taps of the placed partition, and of the top's synthesized netlist
+test-early: place-part synth-top
+	signoff run signoff/cobia_part.toml --early $(PART_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early-part -j $(SIGNOFF_CORES)
+	signoff run signoff/cobia_prs.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early-prs -j $(SIGNOFF_CORES)
