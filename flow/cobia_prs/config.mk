@@ -13,15 +13,15 @@ export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_slow.lib
 export FAST_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_fast.lib
 
 # floorplan
-# Strips and channels are whole multiples of 1.728 um, the common step of the site and of the M4, M5
-# and M6 pitches, so that every partition sits on the top's tracks.
+# Partition origins sit on the 0.192 um pitch shared by M4, M5 and M6, so that every partition sits on
+# the top's tracks. The channels are 62 such pitches, the widest within the 12 um limit.
 export TOP_WEST_STRIP = 12.096
 export TOP_EAST_STRIP = 12.096
 export TOP_NORTH_STRIP = 24.192
 export TOP_SOUTH_STRIP = 12.096
-export TOP_CHANNEL = 12.096
-export DIE_AREA = 0 0 347.328 694.656
-export CORE_AREA = 1.08 1.08 346.248 693.576
+export TOP_CHANNEL = 11.904
+export DIE_AREA = 0 0 347.136 694.08
+export CORE_AREA = 1.08 1.08 346.056 693.0
 export PLACE_DENSITY = 0.60
 
 # placement
