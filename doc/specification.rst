@@ -555,34 +555,37 @@ Floorplan and clocking
 The die is about 1:2, with west and east the long edges. Partitions stand in
 two columns and four rows, all in orientation R0. Row r holds ``u_part2r`` in
 the west column and ``u_part2r+1`` in the east column. Channels between
-partitions are 12 um wide.
+partitions are 11.904 um wide, 62 pitches of the 0.192 um grid shared by M4,
+M5 and M6 and the widest such channel within the 12 um limit. Partition
+origins sit on that grid, so the partitions' pins and straps lie on the top's
+tracks.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - first size (um)
+     - size (um)
      - contents
    * - partition
-     - 155 x 155
+     - 155.52 x 155.52
      - 53% of its core in cells and macros
    * - west strip
-     - 12 x 692
+     - 12.096 x 694.08
      - input registers, tenant table and match
    * - east strip
-     - 12 x 692
+     - 12.096 x 694.08
      - output registers
    * - north strip
-     - 24 x 346
+     - 24.192 x 347.136
      - APB bridge, crossings, reset synchronizers, table bus root, scan ports
    * - south strip
-     - 12 x 346
+     - 12.096 x 347.136
      - crossing input bus of row 3
    * - row channels, spine
-     - 12 wide
+     - 11.904 wide
      - crossing buses, table bus, clock, reset, scan
    * - die
-     - about 346 x 692
+     - 347.136 x 694.08
      -
 
 The west partition's inputs and the east partition's outputs abut their
