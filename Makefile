@@ -47,7 +47,7 @@ abstract-part: place-part
 	$(MAKE) --no-print-directory $(VIEWS)/cobia_part.lef
 
 $(VIEWS)/cobia_part.lef: $(PART_RESULTS)/3_place.odb flow/scripts/abstract.tcl constraints/cobia_part.sdc
-	for corner in fast slow; do \
+	for corner in fast typical slow; do \
 		$(PART) run CORNERS=$$corner FLOW_STAGE=abstract ABSTRACT_DIR=$(VIEWS) \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done

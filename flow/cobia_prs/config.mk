@@ -11,6 +11,7 @@ export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/views
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/cobia_part.lef
 export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_slow.lib
 export FAST_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_fast.lib
+export TYPICAL_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_typical.lib
 
 # floorplan
 # Partition origins sit on the 0.192 um pitch shared by M4, M5 and M6, so that every partition sits on

@@ -57,7 +57,7 @@ switch $planted {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set node [macro *u_node*]
     lassign [$node getLocation] x y
-    move $node [expr {$x + 1}] $y
+    move $node $x [expr {$y + 1}]
     set program [macro *u_program*]
     lassign [[macro *u_extr_1*] getLocation] x y
     move $program $x $y

@@ -1,5 +1,5 @@
 # Layout picture of a placed level from its DEF: standard cells, macros with their halos, and pins.
-# Run by klayout -zz with -rd layout_def, lefs (space separated), halo (um) and png.
+# Run by klayout -zz with -rd layout_def, lefs (space separated), halo (um), png and optionally pixels (width).
 import re
 
 import klayout.db as db
@@ -44,7 +44,8 @@ for instance in top.each_inst():
         box = instance.trans * db.Box(0, 0, int(round(width / source.dbu)), int(round(height / source.dbu)))
         canvas.shapes(layers["MACRO"]).insert(box)
         canvas.shapes(layers["HALO"]).insert(db.Region(box.enlarged(spread, spread)) - db.Region(box))
-    else:
+    elif not instance.cell.name.startswith("TAPCELL"):
+        # taps stand in every row and would hide where the logic sits
         canvas.shapes(layers["CELL"]).insert(box)
 for index in source.layer_indexes():
     if source.get_info(index).name.endswith(".PIN"):
@@ -75,6 +76,6 @@ for name, color, pattern in styles:
     view.insert_layer(view.end_layers(), node)
 view.zoom_fit()
 box = top.bbox()
-width = 1200
+width = int(globals().get("pixels", 1200))
 view.save_image(png, width, int(width * box.height() / box.width()))
 print(f"picture: {png}")

@@ -1,0 +1,79 @@
+# Cobia-PRS
+
+Cobia-PRS is a multi-tenant packet parser for the eight 100GbE ports of one
+ingress pipe of a 6.4 Tb/s switch. Each port has a parser partition,
+`cobia_part`, that walks the tenant's parse graph with one compressed-bitmap
+transition lookup per cycle and fills a 512-bit header vector with four field
+extractors. Eight identical hardened partitions stand around the top level,
+`cobia_prs`, which registers the port buses, maps port and outer VLAN to one of
+16 tenants, and carries APB4 table accesses to the 112 SRAM macros. The design
+is built on ASAP7 with OpenROAD-flow-scripts at 1.0625 GHz (941 ps).
+
+![placed top level](runs/pictures/cobia_prs_placed_small.png)
+
+The placed top: eight partitions (blue, with their pins in red) in two
+columns and four rows, the strips and channels between them.
+
+Status: trial netlist. Both levels are placed at 941 ps. Nothing is routed and
+nothing is signed off; `signoff/pending` lists every open item.
+
+## Targets and results
+
+Figures are from the runs named here, at the commits given. Placement figures
+are at SS (0.63 V, 100 C) with 5% derates, 10% on the typical-only SRAM
+views, 28 ps uncertainty and the 95 ps placement margin, so they rest on the
+SRAMs' typical-only views and are estimates.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| partition setup at placement | within 5% of the period (-47 ps) | -11.7 ps WNS, -128 ps TNS | `make place-part`, `6d04a6e` |
+| top setup at placement | within 5% of the period (-47 ps) | see runs/runs.csv | `make place-top`, `6d04a6e` |
+| latency, first header beat to last vector beat | at most 48 cycles, identical | 48 max, 48 min | bench `workload`, `signoff --only bench`, `6d04a6e` |
+| throughput per port | at least 151.8 Mpps | 151.81 Mpps | bench `workload`, `6d04a6e` |
+| partition cells | about 24,000 (estimate) | 25,231 at synthesis with `EXTRACTORS` = 4 | runs/cell_count.rst, `c7240a8` |
+| SLVT share | at most 32% | 8.6% of the partition's cells at placement | `make place-part`, `6d04a6e` |
+| partition utilization | 53% | 51% at placement (cells and macros over the core) | `make place-part`, `6d04a6e` |
+| channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
+| mutants | 26 of 30 and 14 of 20 | passed, no survivor after the added tests | `signoff --only mutants`, see runs/ |
+| hold, routing, IR drop, DRC, LVS, correlation | as the specification's limits | not run yet | |
+
+## What is open
+
+- Clock trees, routing, GDS, abstracts from the routed partition and the whole
+  sign-off run of both levels.
+- The project's own scripts for flat timing, scan shift, the four-state reset
+  simulation, skew, channel widths and correlation.
+- Coverage in CI (from RTL freeze on).
+- A known weakness of the APB bridge: a core reset that comes within a few
+  `pclk` cycles after another can end its hold on the first reset's echo.
+  Outcomes stay within the interface document's table. It is listed as
+  `bridge_hold_echo` in `signoff/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review table |
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `views/` | simulation models of the five SRAM macros |
+| `model/` | reference model and the generator of `tests/cases/` |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | OpenROAD-flow-scripts configurations and hook scripts of both levels |
+| `scripts/` | the floorplan and scan check |
+| `signoff/` | sign-off configurations, locked limits and the open items |
+| `runs/` | table of runs, run records and layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+Yosys with read_slang, OpenROAD-flow-scripts with OpenROAD, Verilator, KLayout
+and Python 3.11 (pytest for the model's tests). Only a `signoff` run that ends
+in SIGNOFF PASS counts as signed off.
+
+## Use
+
+    make test           # what CI runs (.ci/run installs pytest and calls it)
+    make place-part     # partition through placement
+    make place-top      # top through placement, on the partition's views
+    make pictures       # layout pictures of both placed levels
