@@ -87,7 +87,8 @@ R14 are the first review of the plan, rows S1 to S5 a second one.
      - Three logic channels (front end, loop, extraction) with macro columns
        between them, the floorplan drawn with halos, and the loop wire lengths
        taken from it.
-     - the first placed partition, its picture and its loop paths
+     - the first placed partition, its picture and its loop paths (run record
+       Placement of both levels)
    * - R9
      - medium
      - Loop cycle 3 (decode of the index's upper half to 400 mux inputs, 16:1
@@ -96,7 +97,8 @@ R14 are the first review of the plan, rows S1 to S5 a second one.
      - The chunk and its prefix count are selected by the index's upper half
        at the end of cycle 2, so cycle 3 holds the mask, popcount, add and hit
        choice.
-     - placed timing of the partition at SS
+     - placed timing of the partition at SS (-11.7 ps with the 95 ps placement
+       margin, run record Placement of both levels)
    * - R10
      - medium
      - The channel and spine track budgets left out the tenant and root wires,
@@ -124,7 +126,7 @@ R14 are the first review of the plan, rows S1 to S5 a second one.
      - low
      - Stage margins of 94, 56 and 28 ps are below 10%, 6% and 3% of 941 ps.
      - 95, 57 and 29 ps.
-     - the stage reports of each run
+     - the stage reports of each run (placement only so far)
    * - R14
      - low
      - APB write strobes had no path to the tables, so a write with

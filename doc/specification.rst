@@ -665,3 +665,32 @@ Each extractor adds about 2,560 cells to a partition at synthesis. With
 ``EXTRACTORS`` at 2 to 6 the synthesized partition has 20,407, 22,532,
 25,231, 27,762 and 30,365 cells (macros and clock gates included), so 4 comes
 nearest the 24,000 cells of the estimate and is the value built.
+
+Partition and die size
+----------------------
+
+Placed with ``EXTRACTORS`` at 4, a partition holds 12,085 um2 of cells and
+macros, of which 7,990 um2 are the 14 macros. At 53% this needs a core of
+about 22,800 um2, about 151 um square. The partition is 155.52 um square (90
+steps of 1.728 um) with a core of 153.36 um square, which the placed cells
+fill to 51%. Clock tree, hold and scan repair are expected to bring it to
+about 53%.
+
+The die is two partitions and one channel wide, plus the west and east
+strips, and four partitions and three channels high, plus the north and south
+strips:
+
+- width: 2 x 155.52 + 11.904 + 2 x 12.096 = 347.136 um
+- height: 4 x 155.52 + 3 x 11.904 + 24.192 + 12.096 = 694.08 um
+
+The die is 0.241 mm2, in the ratio 1:2.
+
+Channel tracks
+--------------
+
+An 11.904 um channel holds 330 horizontal tracks on M2, 248 on M4 and 186 on
+M6 (pitches of 36, 48 and 64 nm), 764 in all, and as many vertical tracks on
+M3, M5 and M7. A half-channel carries an input bus of 270 wires (256 data,
+valid, start, hit, tenant and root) or an output bus of 258, with the row's
+table bus branch and scan wires, about 350 wires or 46% of its tracks. The
+spine beside a jog carries about 370 wires, 48% of its tracks.
