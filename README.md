@@ -19,7 +19,10 @@ nothing is signed off; `signoff/pending` lists every open item.
 
 ## Targets and results
 
-Figures are from the runs named here, at the commits given. Placement figures
+Figures are from the runs named here, at the commits given. The placement
+figures come from `make place-part abstract-part place-top` at `6d04a6e`
+(runs/placement.rst); the commits after it up to `19b11d3` change only checks,
+pictures and the added TT view of the partition, not the layout. Placement figures
 are at SS (0.63 V, 100 C) with 5% derates, 10% on the typical-only SRAM
 views, 28 ps uncertainty and the 95 ps placement margin, so they rest on the
 SRAMs' typical-only views and are estimates.
@@ -27,14 +30,14 @@ SRAMs' typical-only views and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | partition setup at placement | within 5% of the period (-47 ps) | -11.7 ps WNS, -128 ps TNS | `make place-part`, `6d04a6e` |
-| top setup at placement | within 5% of the period (-47 ps) | see runs/runs.csv | `make place-top`, `6d04a6e` |
-| latency, first header beat to last vector beat | at most 48 cycles, identical | 48 max, 48 min | bench `workload`, `signoff --only bench`, `6d04a6e` |
-| throughput per port | at least 151.8 Mpps | 151.81 Mpps | bench `workload`, `6d04a6e` |
+| top setup at placement | within 5% of the period (-47 ps) | -38.6 ps WNS, -55 ps TNS | `make place-top`, `6d04a6e` |
+| latency, first header beat to last vector beat | at most 48 cycles, identical | 48 max, 48 min | bench `workload` in `make test`, `19b11d3` |
+| throughput per port | at least 151.8 Mpps | 151.81 Mpps | bench `workload` in `make test`, `19b11d3` |
 | partition cells | about 24,000 (estimate) | 25,231 at synthesis with `EXTRACTORS` = 4 | runs/cell_count.rst, `c7240a8` |
 | SLVT share | at most 32% | 8.6% of the partition's cells at placement | `make place-part`, `6d04a6e` |
 | partition utilization | 53% | 51% at placement (cells and macros over the core) | `make place-part`, `6d04a6e` |
 | channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
-| mutants | 26 of 30 and 14 of 20 | passed, no survivor after the added tests | `signoff --only mutants`, see runs/ |
+| mutants | 26 of 30 and 14 of 20 caught | passed; the one survivor is equivalent (see tb/README.rst) | `make test`, `19b11d3` |
 | hold, routing, IR drop, DRC, LVS, correlation | as the specification's limits | not run yet | |
 
 ## What is open
