@@ -71,7 +71,8 @@ R14 are the first review of the plan, rows S1 to S5 a second one.
        leave with ``phv_valid``, and ``phv_valid`` was unknown after power-up.
      - A register with a reset value is never behind a gate whose enable
        leaves out the reset.
-     - the four-state reset simulation, and bench run ``core_reset``
+     - the four-state reset simulation (``make check-reset-x``), and bench run
+       ``core_reset``
    * - R7
      - medium
      - The IR-drop split gave the top 2.0%. At about 2 W/mm2 the drop scales

@@ -488,11 +488,15 @@ cycles and ``presetn`` for at least 2 ``pclk`` cycles.
 
 The core reset leaves the ``clk`` synchronizer into a reset pipeline of two
 registers, whose last stage resets the partitions, the top's ``clk`` registers
-and the bridge's ``clk`` half. The core leaves reset 3 to 5 cycles after
-``rst_n`` rises, as the synchronizer samples it.
+and the bridge's ``clk`` half. The core enters reset 3 to 5 cycles after
+``rst_n`` falls and leaves it 3 to 5 cycles after ``rst_n`` rises, as the
+synchronizer samples it. After power-up the ``clk`` outputs are unknown until
+the core reset has reached them, so a first reset of the minimum width leaves
+``phv_valid`` unknown for up to 2 cycles after ``rst_n`` rises. A first reset
+of 8 cycles or more defines every output from the cycle ``rst_n`` rises.
 
 ``rst_n`` alone clears the core's state: packets in flight are lost and
-``phv_valid`` is 0 during the reset. It clears the tenant table's valid bits.
+``phv_valid`` is 0 while the core is in reset. It clears the tenant table's valid bits.
 Table contents in SRAM and the staging registers survive it. While the core is
 in reset the west ports take no beat. After the reset, ingress takes nothing
 until it sees ``hdr_valid`` with ``hdr_sop``, and the spacing check starts

@@ -53,8 +53,8 @@ module cobia_port_in (
   // partition. The enable also keeps synthesis from merging the copy into part_data.
   logic [7:0][31:0] match_bytes;
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 8; port++) begin
+  for (genvar port = 0; port < 8; port++) begin : g_match_bytes
+    always_ff @(posedge clk) begin
       if (hdr_valid[port] && hdr_sop[port]) begin
         match_bytes[port] <= hdr_data[port][127:96];
       end
