@@ -38,14 +38,15 @@ SRAMs' typical-only views and are estimates.
 | partition utilization | 53% | 51% at placement (cells and macros over the core) | `make place-part`, `6d04a6e` |
 | channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
 | mutants | 26 of 30 and 14 of 20 caught | passed; the one survivor is equivalent (see tb/README.rst) | `make test`, `19b11d3` |
+| no control output unknown after reset | four-state simulation | passes (`make check-reset-x`) | `make test`, `43c9d4f` |
 | hold, routing, IR drop, DRC, LVS, correlation | as the specification's limits | not run yet | |
 
 ## What is open
 
 - Clock trees, routing, GDS, abstracts from the routed partition and the whole
   sign-off run of both levels.
-- The project's own scripts for flat timing, scan shift, the four-state reset
-  simulation, skew, channel widths and correlation.
+- The project's own scripts for flat timing, scan shift, skew, channel widths
+  and correlation.
 - Coverage in CI (from RTL freeze on).
 - A known weakness of the APB bridge: a core reset that comes within a few
   `pclk` cycles after another can end its hold on the first reset's echo.
@@ -63,16 +64,16 @@ SRAMs' typical-only views and are estimates.
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | OpenROAD-flow-scripts configurations and hook scripts of both levels |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the floorplan and scan check, the four-state reset simulation |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
-Yosys with read_slang, OpenROAD-flow-scripts with OpenROAD, Verilator, KLayout
-and Python 3.11 (pytest for the model's tests). Only a `signoff` run that ends
-in SIGNOFF PASS counts as signed off.
+Yosys with read_slang, OpenROAD-flow-scripts with OpenROAD, Verilator, Icarus
+Verilog, KLayout and Python 3.11 (pytest for the model's tests). Only a
+`signoff` run that ends in SIGNOFF PASS counts as signed off.
 
 ## Use
 
