@@ -29,10 +29,11 @@ include $(TECH_DIR)/tech.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	NUM_CORES=$(NUM_CORES) TECH_DIR=$(TECH_DIR) ASAP7_USE_VT='$(VT)' DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)'
 PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_part/config.mk
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_prs/config.mk PARTITION_VIEWS=$(VIEWS)
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_prs/config.mk PARTITION_VIEWS=$(VIEWS) \
+	PARTITION_GDS=$(CURDIR)/$(PART_RESULTS)/6_final.gds
 
 # partition
-.PHONY: synth-part place-gp-part place-part abstract-part timing-part
+.PHONY: synth-part place-gp-part place-part cts-part route-part final-part abstract-part timing-part
 synth-part:
 	$(PART) synth
 
@@ -42,11 +43,21 @@ place-gp-part: synth-part
 place-part: synth-part
 	$(PART) place
 
-# one corner a session, from the constraints without driving cells; the slow session writes the LEF last
-abstract-part: place-part
+cts-part: place-part
+	$(PART) cts
+
+route-part: cts-part
+	$(PART) route
+
+final-part: route-part
+	$(PART) finish
+
+# views of the routed partition, one corner a session, from the constraints without driving cells; the
+# slow session writes the LEF last
+abstract-part: final-part
 	$(MAKE) --no-print-directory $(VIEWS)/cobia_part.lef
 
-$(VIEWS)/cobia_part.lef: $(PART_RESULTS)/3_place.odb flow/scripts/abstract.tcl constraints/cobia_part.sdc
+$(VIEWS)/cobia_part.lef: $(PART_RESULTS)/6_final.odb flow/scripts/abstract.tcl constraints/cobia_part.sdc
 	for corner in fast typical slow; do \
 		$(PART) run CORNERS=$$corner FLOW_STAGE=abstract ABSTRACT_DIR=$(VIEWS) \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
@@ -55,16 +66,50 @@ $(VIEWS)/cobia_part.lef: $(PART_RESULTS)/3_place.odb flow/scripts/abstract.tcl c
 timing-part: place-part
 	$(PART) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing
 
+# views of the placed partition with an ideal clock, for the top's synthesis in CI, which stops before
+# the partition is routed
+EARLY_VIEWS = $(CURDIR)/$(FLOW_BUILD)/views_placed
+
+.PHONY: abstract-part-placed synth-top-placed
+abstract-part-placed: place-part
+	$(MAKE) --no-print-directory $(EARLY_VIEWS)/cobia_part.lef
+
+$(EARLY_VIEWS)/cobia_part.lef: $(PART_RESULTS)/3_place.odb flow/scripts/abstract_placed.tcl constraints/cobia_part.sdc
+	for corner in fast typical slow; do \
+		$(PART) run CORNERS=$$corner FLOW_STAGE=abstract ABSTRACT_DIR=$(EARLY_VIEWS) \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_placed.tcl RUN_LOG_NAME_STEM=abstract_placed_$$corner || exit 1; \
+	done
+
+synth-top-placed: abstract-part-placed
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_prs/config.mk PARTITION_VIEWS=$(EARLY_VIEWS) synth
+
 # top, on the partition's views
-.PHONY: synth-top place-top timing-top
+.PHONY: synth-top place-top cts-top route-top final-top timing-top
 synth-top: abstract-part
 	$(TOP) synth
 
 place-top: synth-top
 	$(TOP) place
 
+cts-top: place-top
+	$(TOP) cts
+
+route-top: cts-top
+	$(TOP) route
+
+final-top: route-top
+	$(TOP) finish
+
 timing-top: place-top
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing
+
+# bump feed points for the top's drop analysis, from its power grid; the committed copy must be current
+.PHONY: bump-sources
+bump-sources:
+	$(TOP) floorplan
+	mkdir -p $(CHECKS)
+	openroad -python -exit scripts/bump_sources.py $(TOP_RESULTS)/2_floorplan.odb $(CHECKS)/cobia_prs.bumps.toml
+	diff $(CHECKS)/cobia_prs.bumps.toml signoff/cobia_prs.bumps.toml
 
 # floorplan and scan targets of the placed partition
 .PHONY: check-floorplan check-floorplan-fails
@@ -120,3 +165,4 @@ clean-flow:
 		$(FLOW_BUILD)/views $(FLOW_BUILD)/checks $(FLOW_BUILD)/pictures $(FLOW_BUILD)/tech
 
 include test.mk
+include measure.mk

@@ -19,8 +19,9 @@ test-bench:
 	signoff run signoff/cobia_prs.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/test-prs -j $(SIGNOFF_CORES)
 	signoff run signoff/cobia_part.toml --only lock,design --out $(SIGNOFF_OUT)/test-part -j $(SIGNOFF_CORES)
 
-# constraints and taps of the placed partition, and of the top's synthesized netlist
-test-early: place-part synth-top
+# constraints and taps of the placed partition, and of the top's netlist synthesized on the placed
+# partition's views
+test-early: place-part synth-top-placed
 	signoff run signoff/cobia_part.toml --early $(PART_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early-part -j $(SIGNOFF_CORES)
 	signoff run signoff/cobia_prs.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early-prs -j $(SIGNOFF_CORES)
 
@@ -42,3 +43,36 @@ check-reset-x-fails:
 	cat $(RESET_X)/bad.log
 	grep -q "^reset_x: phv_valid is unknown" $(RESET_X)/bad.log
 	@echo "reset_four_state fails as it should on $(RESET_X)/bad/cobia_port_out.sv"
+
+# scan shift through every chain of each level's netlist
+SCAN_OUT = build/scan
+SCAN_PART ?= $(firstword $(wildcard $(PART_RESULTS)/6_final.odb) $(PART_RESULTS)/3_place.odb)
+SCAN_TOP ?= $(TOP_RESULTS)/6_final.odb
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift/scan_shift.py --platform $(FLOW_HOME)/platforms/asap7
+
+.PHONY: check-scan-shift-part check-scan-shift-part-fails check-scan-shift-top
+check-scan-shift-part:
+	$(SCAN_SHIFT) $(SCAN_PART) --top cobia_part --out $(SCAN_OUT)/part
+
+# the top instantiates the partition, so it reads the partition's netlist too
+check-scan-shift-top:
+	$(SCAN_SHIFT) $(SCAN_TOP) $(SCAN_PART) --top cobia_prs --out $(SCAN_OUT)/top --seconds 7200
+
+# A cut link and two swapped links must stop the trace. A flop whose scan enable is tied off traces
+# like a good one, so only the simulation can catch it.
+check-scan-shift-part-fails:
+	for fault in cut swap enable; do \
+		case $$fault in \
+			cut) expect="chain 3 cannot be traced" ;; \
+			swap) expect="is on no chain" ;; \
+			enable) expect="does not come through on chain 3$$" ;; \
+		esac; \
+		$(PYTHON) scripts/scan_shift/break_netlist.py $(SCAN_PART) --top cobia_part --fault $$fault --chain 3 \
+			--out $(SCAN_OUT)/part-$$fault/cobia_part.v || exit 1; \
+		if $(SCAN_SHIFT) $(SCAN_OUT)/part-$$fault/cobia_part.v --top cobia_part --out $(SCAN_OUT)/part-$$fault \
+			> $(SCAN_OUT)/part-$$fault.log 2>&1; then \
+			cat $(SCAN_OUT)/part-$$fault.log; echo "scan_shift passed a netlist with a $$fault fault"; exit 1; fi; \
+		grep -h -A1 "^SCAN_SHIFT FAIL" $(SCAN_OUT)/part-$$fault.log; grep -h "arrives" $(SCAN_OUT)/part-$$fault.log || true; \
+		grep -q "$$expect" $(SCAN_OUT)/part-$$fault.log || { echo "the $$fault fault failed for another reason"; exit 1; }; \
+		echo "scan_shift fails as it should on $(SCAN_OUT)/part-$$fault/cobia_part.v"; \
+	done

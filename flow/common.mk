@@ -48,3 +48,13 @@ export SLVT_CAP_PERCENT = $(TECH_SLVT_CAP_PERCENT)
 
 # clock tree
 export CTS_BUF_LIST = $(TECH_CTS_BUF_LIST)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export STAGE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 8
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
+export SKIP_REPORT_METRICS = 1

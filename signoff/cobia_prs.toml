@@ -1,4 +1,4 @@
-include = "signoff/cobia_prs.limits.toml"
+include = ["signoff/cobia_prs.limits.toml", "signoff/cobia_prs.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -68,3 +68,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow's own odb script after placement"
+
+# resets
+# Each reset enters only two-flop synchronizers, one into each domain that it clears.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_clk.meta", "u_reset.u_core_pclk.meta"]
+modes = ["func"]
+reason = "core reset pin, synchronized into clk and into pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_pclk.meta"]
+modes = ["func"]
+reason = "apb reset pin, synchronized into pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_apb_pclk.q"]
+modes = ["func"]
+reason = "the apb reset enters clk from its pclk synchronizer, so that clk sees it end after the handshake toggles that it cleared"
+
+# apb bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.hold_echo", "u_apb.ack", "u_apb.hold"]
+reason = "request and echo toggles into clk, acknowledge toggle and hold level into pclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.table_write", "u_apb.table_wdata", "u_apb.table_address", "u_apb.table_select", "u_apb.held_tenant"]
+reason = "the held transfer is written before the request toggles and stays until the acknowledge returns; clk takes it only on the edge that follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_data", "u_apb.response_error"]
+reason = "the response is written with the acknowledge toggle and changes only with the next one; pclk takes it only after the synchronized acknowledge"

@@ -912,8 +912,9 @@ module cobia_tb;
 
   // The short second reset falls while core-ready comes back from the first, so the node write can
   // end with pslverr before its acknowledge is in, and the staging write after it must wait for that
-  // acknowledge. The third reset meets the wait. ID, read right after, must still answer in the
-  // first access cycle.
+  // acknowledge. A third reset 55 or 58 cycles after the first rises can meet the wait, and a later
+  // one meets the staging write in flight. ID, read right after, must still answer in the first access
+  // cycle.
   task automatic repeated_core_reset(input int scenario, input int first_delay, input int second_delay);
     string       label = $sformatf("core resets %0d and %0d clk cycles apart, scenario %0d", first_delay, second_delay,
                                    scenario);
@@ -1002,14 +1003,14 @@ module cobia_tb;
     directed_part = 5;
   end
 
-  // the third reset falls 61, 64 or 67 clk cycles after the first rises
+  // the third reset falls 55 to 67 clk cycles after the first rises
   initial begin : directed_repeated_core
     int first_delay;
     int total;
     int scenario = 130;
     wait (directed_part == 5);
     for (first_delay = 18; first_delay <= 24; first_delay++) begin
-      for (total = 61; total <= 67; total += 3) begin
+      for (total = 55; total <= 67; total += 3) begin
         repeated_core_reset(scenario, first_delay, total - first_delay);
         scenario++;
       end

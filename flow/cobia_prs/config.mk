@@ -12,6 +12,8 @@ export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/cobia_part.lef
 export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_slow.lib
 export FAST_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_fast.lib
 export TYPICAL_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_typical.lib
+export PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/cobia_part/base/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # floorplan
 # Partition origins sit on the 0.192 um pitch shared by M4, M5 and M6, so that every partition sits on
@@ -31,7 +33,6 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 # Repair works on the worst 5% of the failing endpoints, as the stock flow suggests for run time.
 export TNS_END_PERCENT = 5
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

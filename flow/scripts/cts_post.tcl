@@ -1,0 +1,128 @@
+# memory clock pins onto the register tree
+# Each memory gets a clock buffer of its own beside its pins, fed from the register tree net whose arrival
+# plus the buffer and its wire comes nearest the registers' mean arrival. Memory reads start the loop's
+# longest stages and memory inputs need 50 ps of hold, so the memories are clocked with the registers.
+global memory_clock_pins
+set block [ord::get_db_block]
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# tree nets reached from the clock port through buffers alone, never through a clock gate
+set candidates {}
+set nets {}
+foreach entry $memory_clock_pins {
+  set root [$block findNet [lindex $entry 1]]
+  if {$root ne "NULL" && $root ni $nets} {
+    lappend nets $root
+  }
+}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          set arrival [get_property [get_pins "[$inst getName]/[[$output getMTerm] getName]"] arrival_max_rise]
+          lassign [$inst getLocation] x y
+          lappend candidates [list [$output getNet] $arrival $x $y]
+        }
+      }
+    }
+  }
+}
+if {[llength $memory_clock_pins] && ![llength $candidates]} {
+  error "cts_post: no register tree net found for the memory clock pins"
+}
+
+# mean register arrival at the slow corner
+set latencies [::clock_arrival::latencies]
+set registers_mean 0
+if {[llength $memory_clock_pins]} {
+  set sum 0.0
+  set count 0
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  set registers_mean [expr {$sum / $count * 1e12}]
+}
+
+set memories {}
+foreach entry $memory_clock_pins {
+  dict lappend memories [[lindex $entry 0] getInst] [lindex $entry 0]
+}
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set micron [$block getDbUnitsPerMicron]
+set buffer_delay 45
+set wire_delay_per_um 0.3
+set count 0
+dict for {memory iterms} $memories {
+  set box [[lindex $iterms 0] getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set chosen ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($micron)}]
+    set error [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $registers_mean)}]
+    if {$chosen eq "" || $error < $chosen_error} {
+      set chosen $net
+      set chosen_error $error
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$count]
+  set net [odb::dbNet_create $block clknet_memory_$count]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $chosen
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x - [$buffer_master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+if {$count} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach entry $memory_clock_pins {
+    set iterm [lindex $entry 0]
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    utl::info FLW 22 [format "%s at %.0f ps, registers' mean %.0f ps" $pin $arrival $registers_mean]
+  }
+}
+utl::info FLW 21 "[llength $memory_clock_pins] memory clock pins on $count buffers on the register tree."
+
+# constraints after the tree
+# The port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+set ::env(FLOW_STAGE) cts
+source $::env(STAGE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+
+# repair at the clock tree margin
+# Every memory input needs 50 ps of hold at each corner, a few buffers per pin over about a thousand
+# pins, so the buffer allowance is twice the default.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/vt_cap.tcl
+report_worst_slack -max
+report_worst_slack -min
+report_tns
