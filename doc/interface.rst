@@ -160,7 +160,7 @@ All partition ports are in the ``clk`` domain.
      - in
      - 1
      - north
-     - synchronous reset from the top's reset pipeline, active low
+     - synchronous reset from the first stage of the top's reset pipeline, active low; the partition registers it once before use
    * - ``hdr_valid``, ``hdr_sop``, ``hdr_data``
      - in
      - 1, 1, 256

@@ -487,8 +487,11 @@ two-flop synchronizer. ``rst_n`` must be held low for at least 4 ``clk``
 cycles and ``presetn`` for at least 2 ``pclk`` cycles.
 
 The core reset leaves the ``clk`` synchronizer into a reset pipeline of two
-registers, whose last stage resets the partitions, the top's ``clk`` registers
-and the bridge's ``clk`` half. The core enters reset 3 to 5 cycles after
+registers, whose last stage resets the top's ``clk`` registers and the bridge's
+``clk`` half. Each partition takes the first stage and registers it once more,
+so that its reset reaches every partition register, and every clock gate
+enable that includes it, from a register of its own, on the same edge as the
+top's registers. The core enters reset 3 to 5 cycles after
 ``rst_n`` falls and leaves it 3 to 5 cycles after ``rst_n`` rises, as the
 synchronizer samples it. After power-up the ``clk`` outputs are unknown until
 the core reset has reached them, so a first reset of the minimum width leaves

@@ -37,6 +37,16 @@ module cobia_part #(
   // chains are stitched after placement
   assign scan_out = '0;
 
+  // reset register
+  // The top sends the reset one stage ahead of its own registers, so that the partition's whole reset
+  // fan-out, clock gate enables among it, starts at this register and still sees the reset on the same
+  // edge as the top.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic [2:0]        start_slot;
   logic [2:0]        start_wait;
   logic              header_write;
@@ -106,7 +116,7 @@ module cobia_part #(
 
   cobia_ingress u_ingress (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .hdr_valid    (hdr_valid),
     .hdr_sop      (hdr_sop),
@@ -134,7 +144,7 @@ module cobia_part #(
 
   cobia_sched u_sched (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .start_slot     (start_slot),
     .start_wait     (start_wait),
     .packet_start   (packet_start),
@@ -213,7 +223,7 @@ module cobia_part #(
     .EXTRACTORS(EXTRACTORS)
   ) u_extract (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .program_issue      (program_issue),
     .program_addr       (program_addr),
@@ -241,7 +251,7 @@ module cobia_part #(
 
   cobia_egress u_egress (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .release_arm   (status_write),
     .release_vector(status_vector),
@@ -256,7 +266,7 @@ module cobia_part #(
     .EXTRACTORS(EXTRACTORS)
   ) u_tblacc (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .tbl_sel            (tbl_sel),
     .tbl_write          (tbl_write),

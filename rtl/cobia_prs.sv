@@ -49,6 +49,7 @@ module cobia_prs (
 );
 
   logic             core_rst_n;
+  logic             part_rst_n;
   logic             rst_n_pclk;
   logic             presetn_pclk;
   logic             presetn_clk;
@@ -95,6 +96,7 @@ module cobia_prs (
     .rst_n       (rst_n),
     .presetn     (presetn),
     .core_rst_n  (core_rst_n),
+    .part_rst_n  (part_rst_n),
     .rst_n_pclk  (rst_n_pclk),
     .presetn_pclk(presetn_pclk),
     .presetn_clk (presetn_clk)
@@ -183,7 +185,7 @@ module cobia_prs (
   // partitions
   cobia_part u_part0 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (part_rst_n),
     .hdr_valid (part_valid[0]),
     .hdr_sop   (part_sop[0]),
     .hdr_data  (part_data[0]),
@@ -206,7 +208,7 @@ module cobia_prs (
 
   cobia_part u_part1 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (part_rst_n),
     .hdr_valid (part_valid[1]),
     .hdr_sop   (part_sop[1]),
     .hdr_data  (part_data[1]),
@@ -229,7 +231,7 @@ module cobia_prs (
 
   cobia_part u_part2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (part_rst_n),
     .hdr_valid (part_valid[2]),
     .hdr_sop   (part_sop[2]),
     .hdr_data  (part_data[2]),
@@ -252,7 +254,7 @@ module cobia_prs (
 
   cobia_part u_part3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (part_rst_n),
     .hdr_valid (part_valid[3]),
     .hdr_sop   (part_sop[3]),
     .hdr_data  (part_data[3]),
@@ -275,7 +277,7 @@ module cobia_prs (
 
   cobia_part u_part4 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (part_rst_n),
     .hdr_valid (part_valid[4]),
     .hdr_sop   (part_sop[4]),
     .hdr_data  (part_data[4]),
@@ -298,7 +300,7 @@ module cobia_prs (
 
   cobia_part u_part5 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (part_rst_n),
     .hdr_valid (part_valid[5]),
     .hdr_sop   (part_sop[5]),
     .hdr_data  (part_data[5]),
@@ -321,7 +323,7 @@ module cobia_prs (
 
   cobia_part u_part6 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (part_rst_n),
     .hdr_valid (part_valid[6]),
     .hdr_sop   (part_sop[6]),
     .hdr_data  (part_data[6]),
@@ -344,7 +346,7 @@ module cobia_prs (
 
   cobia_part u_part7 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (part_rst_n),
     .hdr_valid (part_valid[7]),
     .hdr_sop   (part_sop[7]),
     .hdr_data  (part_data[7]),

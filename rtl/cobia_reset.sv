@@ -4,6 +4,7 @@ module cobia_reset (
   input  logic       rst_n,
   input  logic       presetn,
   output logic       core_rst_n,
+  output logic       part_rst_n,
   output logic       rst_n_pclk,
   output logic       presetn_pclk,
   output logic       presetn_clk
@@ -26,6 +27,9 @@ module cobia_reset (
     core_stage <= rst_n_clk;
     core_rst_n <= core_stage;
   end
+
+  // The partitions register their reset once more, so they take it from the stage before.
+  assign part_rst_n = core_stage;
 
   // core reset into pclk
   cobia_sync2 u_core_pclk (

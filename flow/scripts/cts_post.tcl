@@ -105,6 +105,10 @@ if {$count} {
 }
 utl::info FLW 21 "[llength $memory_clock_pins] memory clock pins on $count buffers on the register tree."
 
+if {$::env(DESIGN_NAME) eq "cobia_prs"} {
+  source $::env(FLOW_SCRIPTS)/clock_top_post.tcl
+}
+
 # constraints after the tree
 # The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -20,3 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 20 "[llength $memory_clock_pins] memory clock pins taken off the tree."
+
+if {$::env(DESIGN_NAME) eq "cobia_prs"} {
+  source $::env(FLOW_SCRIPTS)/clock_top.tcl
+}

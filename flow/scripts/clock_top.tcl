@@ -1,0 +1,148 @@
+# top clock structure
+# A trunk of buffers runs down the spine from the clock pin, one buffer at the channel above each row of
+# partitions. Each trunk buffer feeds a buffer beside the clock pin of each partition of its row and a
+# delay chain for the top's registers of that row, whose tree the tree builder then grows. The chain
+# stands for the partition's own insertion delay, so that a top register and the partition register at
+# the other end of a crossing are clocked together. Registers join the row nearest them; those of the
+# north and south strips join the first and last rows.
+global chain_rows partition_insertion chain_master
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set trunk_master [$db findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set pin_master [$db findMaster [lindex $::env(CTS_BUF_LIST) end-3]]
+set chain_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc new_buffer {master name x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# partitions by row, and the partition's insertion delay from its slow view
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cobia_part"} {
+    regexp {u_part(\d+)$} [$inst getName] -> index
+    dict lappend rows [expr {$index / 2}] $inst
+  }
+}
+set view [open [lindex $::env(SLOW_BLOCK_LIBS) 0]]
+set text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> partition_insertion]} {
+  error "clock_top: no max_clock_tree_path in [lindex $::env(SLOW_BLOCK_LIBS) 0]"
+}
+
+# spine and row channels
+set first [lindex [dict get $rows 0] 0]
+set box [$first getBBox]
+set west_right [expr {[$box xMax] / double($micron)}]
+set east_left [expr {[[[lindex [dict get $rows 0] 1] getBBox] xMin] / double($micron)}]
+set spine_x [expr {($west_right + $east_left) / 2}]
+set die_top [expr {[[$block getDieArea] yMax] / double($micron)}]
+
+# clock sinks off the port net
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  lappend sinks $iterm
+  $iterm disconnect
+}
+
+# root and trunk
+set root_y [expr {$die_top - 8.0}]
+set trunk_input [new_clock_net clk_root]
+new_buffer $trunk_master clkbuf_root $spine_x $root_y $clock_net $trunk_input
+set row_nets {}
+set row_centres {}
+dict for {row insts} [lsort -stride 2 -integer -index 0 $rows] {
+  set top [expr {[[[lindex $insts 0] getBBox] yMax] / double($micron)}]
+  set bottom [expr {[[[lindex $insts 0] getBBox] yMin] / double($micron)}]
+  set channel_y [expr {$top + 4.0}]
+  set row_net [new_clock_net clk_trunk_$row]
+  new_buffer $trunk_master clkbuf_trunk_$row $spine_x $channel_y $trunk_input $row_net
+  set trunk_input $row_net
+  lappend row_nets $row_net
+  lappend row_centres [expr {($top + $bottom) / 2}]
+
+  # partition clock pins
+  foreach inst $insts {
+    set pin [$inst findITerm clk]
+    set pin_box [$pin getBBox]
+    set pin_net [new_clock_net clk_[$inst getName]]
+    new_buffer $pin_master clkbuf_[$inst getName] [expr {[$pin_box xCenter] / double($micron)}] [expr {$top + 1.0}] $row_net $pin_net
+    $pin connect $pin_net
+    set sinks [lsearch -all -inline -not -exact $sinks $pin]
+  }
+}
+
+# register groups and their delay chains
+set chain_delay_ps 22.0
+set tree_estimate_ps 120.0
+set links [expr {max(1, round(($partition_insertion - $tree_estimate_ps) / $chain_delay_ps))}]
+proc ::nearest_row {y} {
+  set nearest 0
+  foreach centre $::row_centres index [lsearch -all $::row_centres *] {
+    if {abs($centre - $y) < abs([lindex $::row_centres $nearest] - $y)} {
+      set nearest $index
+    }
+  }
+  return $nearest
+}
+
+set ::row_centres $row_centres
+set groups {}
+foreach iterm $sinks {
+  dict lappend groups [::nearest_row [expr {[[$iterm getBBox] yCenter] / double($micron)}]] $iterm
+}
+set chain_rows {}
+set tree_nets {}
+foreach row_net $row_nets row [lsearch -all $row_nets *] {
+  set trunk_buffer [[lindex [lmap iterm [$row_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set chain_y [expr {[lindex [$trunk_buffer getLocation] 1] / double($micron) - 1.0}]
+  set group_net [new_clock_net clk_registers_$row]
+  set input $row_net
+  set chain {}
+  for {set link 0} {$link < $links} {incr link} {
+    set output [expr {$link == $links - 1 ? $group_net : [new_clock_net clk_chain_${row}_$link]}]
+    lappend chain [new_buffer $chain_master clkbuf_chain_${row}_$link [expr {$spine_x - 3.0}] $chain_y $input $output]
+    set input $output
+  }
+  foreach iterm [dict get $groups $row] {
+    $iterm connect $group_net
+  }
+  lappend tree_nets [$group_net getName]
+  dict set chain_rows $row [list $chain $group_net]
+}
+utl::info FLW 23 [format "top clock: partition insertion %.0f ps, %d chain buffers a row" $partition_insertion $links]
+
+# trees under the groups, the clock gates and pclk
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend tree_nets [$net getName]
+    }
+  }
+}
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
