@@ -55,6 +55,7 @@ export STAGE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 8
 
 # routing
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
 export SKIP_REPORT_METRICS = 1

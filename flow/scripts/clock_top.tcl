@@ -145,4 +145,4 @@ foreach net [$block getNets] {
   }
 }
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]

@@ -11,8 +11,9 @@ proc row_offsets {} {
   set sums {}
   set counts {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set inst [[ord::get_db_block] findInst [sta::get_full_name [$pin instance]]]
-    set row [::nearest_row [expr {[[$inst getBBox] yCenter] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [$inst getBBox]
+    set row [::nearest_row [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]]
     dict incr counts $row
     dict set sums $row [expr {([dict exists $sums $row] ? [dict get $sums $row] : 0.0) + [dict get $corners slow] * 1e12}]
   }
