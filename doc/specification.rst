@@ -613,7 +613,9 @@ logic it serves:
   bitmaps and both transition memories;
 - the extraction channel holds the extractors, faced by the program memory and
   the extraction copy, with the vector registers and the output by the east
-  edge.
+  edge. The program memory stands at the south end of the east column, so that
+  the vector registers and the output logic above it form one region by the
+  output pins.
 
 Only the index, child base, next node and cursor advance pass between the
 front-end and loop channels. The fakeram pins are all on the macro's west edge
@@ -623,7 +625,19 @@ The core clock enters at the middle of the north edge. The top's tree runs a
 trunk down the spine and a branch along each row channel to the partitions'
 clock pins, at the middle of their north edges, and to the strip registers. It
 is balanced against the insertion delay that the partitions' Liberty views
-give.
+give. The trunk has a buffer at the channel above each row, which drives a
+buffer beside each partition clock pin of the row and a delay chain for the
+top's registers nearest that row. The chain is sized after the tree is built
+until the row's registers are clocked with the partition registers at the
+slow corner, and the tree builder grows the trees below the chains and the
+clock gates.
+
+Inside the partition the tree builder grows the register tree and the clock
+gates' trees. The memories' clock pins are taken off the net before the tree
+is built. Each memory then gets a buffer of its own beside its pins, fed from
+the register tree net whose arrival brings it nearest the registers' mean
+arrival, because memory reads start the loop's longest stages and memory
+inputs need 50 ps of hold.
 
 Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins
 on M6, and route signals on M1 to M6. The top adds M7 straps and an M8 and M9

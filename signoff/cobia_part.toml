@@ -1,5 +1,6 @@
 include = "signoff/cobia_part.limits.toml"
 design = "designs/cobia_part.json"
+patience = 2
 
 [files]
 synth = "build/flow/results/asap7/cobia_part/base/1_2_yosys.v"

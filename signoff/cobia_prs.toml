@@ -1,6 +1,9 @@
 include = ["signoff/cobia_prs.limits.toml", "signoff/cobia_prs.bumps.toml"]
 design = "design.json"
 
+# a top of 209,000 cells: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/cobia_prs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/cobia_prs/base/6_final.odb"

@@ -80,7 +80,10 @@ if {$::env(DESIGN_NAME) eq "cobia_part"} {
   stack_down $extr $x $top MY $halo
   set x [expr {$x + [lindex [macro_size [lindex $extr 0]] 0] + $extraction}]
 
-  place_at $program $x [expr {$top - 104}] R0 0.054 0.048
+  # The program memory sits at the south end, so that the vector registers and the output logic above it
+  # form one region by the output pins. Placed halfway up, it split them, and every move to a vector
+  # bank north of it and south of it crossed its corners, where global route overflowed.
+  place_at $program $x [expr {$core_bottom + $halo}] R0 0.054 0.048
 } else {
   # Partitions in two columns and four rows, u_part2r west and u_part2r+1 east in row r, row 0 north,
   # all R0. Origins sit on the common pitch of M4, M5 and M6 so that the partitions' pins and straps
