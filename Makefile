@@ -15,7 +15,7 @@ MACRO_LEFS = $(foreach m,fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeram7
 CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,$(VT),$(KIT_LEF)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
 .PHONY: all
-all: place-part abstract-part place-top check-floorplan check-floorplan-fails check-flow-faults pictures
+all: final-part abstract-part final-top check-floorplan check-floorplan-fails check-flow-faults pictures
 
 # technology set-up
 # Each list of threshold flavours has its own set-up. The flow does not see a change of the list, so it
@@ -145,19 +145,34 @@ check-flow-faults: place-part
 .PHONY: pictures picture-part picture-top
 pictures: picture-part picture-top
 
-picture-part: place-part
+picture-part: final-part
 	mkdir -p $(FLOW_BUILD)/pictures
-	PICTURE_ODB=$(PART_RESULTS)/3_place.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/cobia_part.def \
+	PICTURE_ODB=$(PART_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/cobia_part.def \
 		openroad -no_init -exit flow/scripts/write_def.tcl
 	klayout -zz -rd layout_def=$(FLOW_BUILD)/pictures/cobia_part.def -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" \
-		-rd halo=1.08 -rd png=$(FLOW_BUILD)/pictures/cobia_part.png -r flow/scripts/picture.py
+		-rd halo=1.08 -rd routing=1 -rd png=$(FLOW_BUILD)/pictures/cobia_part_routed.png -r flow/scripts/picture.py
 
-picture-top: place-top
+picture-top: final-top
 	mkdir -p $(FLOW_BUILD)/pictures
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/cobia_prs.def \
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/cobia_prs.def \
 		openroad -no_init -exit flow/scripts/write_def.tcl
 	klayout -zz -rd layout_def=$(FLOW_BUILD)/pictures/cobia_prs.def -rd lefs="$(CELL_LEFS) $(VIEWS)/cobia_part.lef" \
-		-rd halo=1.08 -rd png=$(FLOW_BUILD)/pictures/cobia_prs.png -r flow/scripts/picture.py
+		-rd halo=1.08 -rd routing=1 -rd png=$(FLOW_BUILD)/pictures/cobia_prs_routed.png -r flow/scripts/picture.py
+
+# sign-off
+# Every level is rebuilt from this checkout to GDS, the sign-off command judges each, the partition first
+# because the top's levels check reads its run, and then the project's own checks measure what the
+# command does not. A failure does not stop the steps after it; the target fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS = check-reset-x check-scan-shift-part check-scan-shift-top measure bump-sources layer-rc
+
+.PHONY: signoff
+signoff: final-part abstract-part final-top
+	status=0; \
+	signoff run signoff/cobia_part.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/cobia_prs.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 .PHONY: clean-flow
 clean-flow:
@@ -166,3 +181,4 @@ clean-flow:
 
 include test.mk
 include measure.mk
+include rc.mk

@@ -6,3 +6,7 @@ trial-top-copy,c7240a8,cobia_prs,detailed placement,-158.8,-3782,not run,not run
 trial-top-match2,b22a911,cobia_prs,detailed placement,-23.7,-153,not run,not run,not run,,tenant match in two stages; 12.096 um channels
 place-part,6d04a6e,cobia_part,detailed placement,-11.7,-128,not run,not run,not run,12085,51% of the core; 8.6% SLVT; make place-part
 place-top,6d04a6e,cobia_prs,detailed placement,-38.6,-55,not run,not run,not run,198839,on the placed partition's views; 11.904 um channels; 5.0% SLVT; make place-top
+cts-part-1,1df7f0a,cobia_part,clock tree (stopped),-79.1,-1801,-49.6,not run,not run,,stock tree; hold repair hit the buffer limit (runs/clock_tree.rst)
+cts-part-3,1df7f0a,cobia_part,clock tree,-79.2,-2350,6.5,not run,not run,,memory clock buffers at matched arrival; 8421 hold buffers; reset into a clock gate enable
+grt-part-4,43b99e0,cobia_part,global route (overflow),-9.3,-18,6.7,23,not run,,partition registers its reset; program memory halfway up; GRT-0116 (runs/routing.rst)
+route-part-5,cc3f0be,cobia_part,detailed route,1.1,0,8.0,0,not counted,,program memory at the south end; WNS and hold at global route with its 29 ps margin; 5_route.odb

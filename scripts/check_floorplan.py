@@ -82,15 +82,28 @@ def is_repeater(inst):
     return re.match(r"(BUF|INV|CKINV|HB)", inst.getMaster().getName()) is not None
 
 
-def check_utilization():
-    core_area = core.dx() * core.dy()
+def is_fill(master):
+    return master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP"))
+
+
+def is_tap(master):
+    return master.getType() == "CORE_WELLTAP"
+
+
+def utilization(block, taps=True):
+    """Cells and macros over the core area in percent, fill and decap cells left out."""
+    area = block.getCoreArea()
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
+        if is_fill(master) or (is_tap(master) and not taps):
             continue
         used += master.getWidth() * master.getHeight()
-    share = 100.0 * used / core_area
+    return 100.0 * used / (area.dx() * area.dy())
+
+
+def check_utilization():
+    share = utilization(block)
     low, high = UTILIZATION_TARGET - UTILIZATION_TOLERANCE, UTILIZATION_TARGET + UTILIZATION_TOLERANCE
     text = f"utilization {share:.1f}% of the {um(core.dx()):.2f} x {um(core.dy()):.2f} um core, target {low:g} to {high:g}%"
     (passed if low <= share <= high else fault)(text)
@@ -337,31 +350,32 @@ def check_layers():
         passed(f"pins and straps at or below {ROUTING_LAYERS[1]}, supply pins on {SUPPLY_PIN_LAYER}")
 
 
-if len(sys.argv) != 3:
-    sys.exit("usage: openroad -python -exit scripts/check_floorplan.py PLACED.odb CONFIG.mk")
-odb_path, config_path = sys.argv[1:]
-for path in (odb_path, config_path):
-    if not os.path.isfile(path):
-        sys.exit(f"check_floorplan: {path} does not exist")
+if __name__ == "__main__":
+    if len(sys.argv) != 3:
+        sys.exit("usage: openroad -python -exit scripts/check_floorplan.py PLACED.odb CONFIG.mk")
+    odb_path, config_path = sys.argv[1:]
+    for path in (odb_path, config_path):
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan: {path} does not exist")
 
-config = settings(config_path, ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"])
-database = odb.dbDatabase.create()
-odb.read_db(database, odb_path)
-block = database.getChip().getBlock()
-micron = block.getDbUnitsPerMicron()
-core = block.getCoreArea()
-macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
-if not macros:
-    sys.exit("check_floorplan: the design has no macros")
+    config = settings(config_path, ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"])
+    database = odb.dbDatabase.create()
+    odb.read_db(database, odb_path)
+    block = database.getChip().getBlock()
+    micron = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
+    if not macros:
+        sys.exit("check_floorplan: the design has no macros")
 
-check_utilization()
-check_halos(macros)
-check_pins()
-check_orientation(macros)
-check_scan()
-check_layers()
+    check_utilization()
+    check_halos(macros)
+    check_pins()
+    check_orientation(macros)
+    check_scan()
+    check_layers()
 
-if faults:
-    print(f"check_floorplan: FAIL, {len(faults)} faults in {odb_path} with {config_path}")
-    sys.exit(1)
-print(f"check_floorplan: PASS, {odb_path} with {config_path}")
+    if faults:
+        print(f"check_floorplan: FAIL, {len(faults)} faults in {odb_path} with {config_path}")
+        sys.exit(1)
+    print(f"check_floorplan: PASS, {odb_path} with {config_path}")

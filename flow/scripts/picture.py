@@ -1,5 +1,6 @@
-# Layout picture of a placed level from its DEF: standard cells, macros with their halos, and pins.
-# Run by klayout -zz with -rd layout_def, lefs (space separated), halo (um), png and optionally pixels (width).
+# Layout picture of a level from its DEF: standard cells, macros with their halos, pins and, for a routed
+# level, its signal wires by layer. Run by klayout -zz with -rd layout_def, lefs (space separated), halo
+# (um), png and optionally pixels (width) and routing=1.
 import re
 
 import klayout.db as db
@@ -22,7 +23,8 @@ config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.produce_pins = True
 config.pins_suffix = ".PIN"
-config.produce_routing = False
+routed = globals().get("routing", "0") == "1"
+config.produce_routing = routed
 config.produce_special_routing = False
 config.produce_obstructions = False
 config.produce_blockages = False
@@ -56,6 +58,16 @@ for index in source.layer_indexes():
                 canvas.shapes(layers["PIN"]).insert(box.enlarged(spread // 2, spread // 2))
 canvas.shapes(layers["DIE"]).insert(top.bbox())
 
+# signal wires, one colour a layer
+wire_colors = {"M2": "#9ccc65", "M3": "#4db6ac", "M4": "#ba68c8", "M5": "#ffb74d", "M6": "#e57373", "M7": "#7986cb"}
+if routed:
+    for index in source.layer_indexes():
+        info = source.get_info(index)
+        name = info.name.split(".")[0] if info.name else ""
+        if name in wire_colors and not info.name.endswith(".PIN"):
+            target = layers.setdefault(name, picture.layer(db.LayerInfo(10 + len(layers), 0, name)))
+            canvas.shapes(target).insert(db.Region(top.begin_shapes_rec(index)))
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -65,8 +77,9 @@ view.set_config("no-stipple", "false")
 view.show_layout(picture, False)
 view.max_hier()
 view.clear_layers()
-styles = [("DIE", "#000000", 1), ("CELL", "#8fa3b8", 0), ("HALO", "#ff9900", 0), ("MACRO", "#2f55a4", 0),
-          ("PIN", "#d01010", 0)]
+styles = [("DIE", "#000000", 1), ("CELL", "#8fa3b8", 0), ("HALO", "#ff9900", 0), ("MACRO", "#2f55a4", 0)]
+styles += [(name, color, 0) for name, color in wire_colors.items() if name in layers]
+styles += [("PIN", "#d01010", 0)]
 for name, color, pattern in styles:
     node = lay.LayerProperties()
     node.source = f"{picture.get_info(layers[name]).layer}/0"

@@ -1,0 +1,184 @@
+# measurements of the targets that the sign-off command leaves out, each against the specification's number
+MEASURE = build/measure
+BAD = $(MEASURE)/bad
+PART_OUT ?= build/signoff/cobia_part
+TOP_OUT ?= build/signoff/cobia_prs
+MEASURE_MODES = func shift
+MEASURE_CORNERS = SS FF
+STA = sta -threads 1 -no_init -no_splash -exit
+OPENROAD = openroad -threads 1 -no_init -no_splash -exit
+ODB_PYTHON = openroad -threads 1 -python -exit
+
+# inputs of a level (1) at a corner (2)
+# The netlist and parasitics are the sign-off run's, else the flow's netlist and an OpenRCX extraction of
+# the routed database. The Liberty lists are the flow's, so the top's includes the partition's view.
+level_out = $(if $(filter cobia_part,$(1)),$(PART_OUT),$(TOP_OUT))
+final_odb = $(FLOW_BUILD)/results/asap7/$(1)/base/6_final.odb
+netlist = $(or $(wildcard $(call level_out,$(1))/layout/final.v),$(FLOW_BUILD)/results/asap7/$(1)/base/6_final.v)
+spef = $(or $(wildcard $(call level_out,$(1))/parasitics/$(2).spef),$(MEASURE)/spef/$(1).spef)
+flow = $(if $(filter cobia_part,$(1)),$(PART),$(TOP))
+libs = $(shell $(call flow,$(1)) print-$(if $(filter FF,$(2)),FAST,SLOW)_LIB_FILES 2>/dev/null | sed -n 's/^[A-Z_]*: //p')
+
+# A session's log keeps the tool's messages. Its result lines and errors are shown, and its status kept.
+session = $(2) > $(1) 2>&1; status=$$?; grep -E '^($(3)|Error|\[ERROR)' $(1); \
+	[ $$status -eq 0 ] || echo "log: $(1)"; exit $$status
+
+$(MEASURE)/spef/%.spef: $(FLOW_BUILD)/results/asap7/%/base/6_final.odb scripts/extract_spef.tcl
+	mkdir -p $(@D)
+	@$(call session,$(@:.spef=.log),ODB=$< SPEF=$@ $(OPENROAD) scripts/extract_spef.tcl,extract_spef)
+
+# flat timing of the top with every partition's netlist and parasitics
+FLAT_REPORTS = $(MEASURE)/flat_timing
+
+define flat_run
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2):
+	$$(MAKE) --no-print-directory $$(call spef,cobia_part,$(2)) $$(call spef,cobia_prs,$(2))
+	mkdir -p $$(FLAT_REPORTS)
+	@$$(call session,$$(FLAT_REPORTS)/$(1)_$(2).log,MODE=$(1) CORNER=$(2) LIBS='$$(call libs,cobia_part,$(2))' \
+		PART_NETLIST=$$(call netlist,cobia_part) TOP_NETLIST=$$(call netlist,cobia_prs) \
+		PART_SPEF=$$(call spef,cobia_part,$(2)) TOP_SPEF=$$(call spef,cobia_prs,$(2)) \
+		SDC=$$(or $$(FLAT_SDC),constraints/cobia_prs.$(1).sdc) REPORT_DIR=$$(FLAT_REPORTS) \
+		$$(STA) scripts/flat_timing.tcl,flat_timing)
+endef
+$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+.PHONY: flat-timing
+flat-timing: $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),flat-timing-$(mode)-$(corner)))
+
+# skew and insertion at the port registers, the top's after the partition's at the same corner
+define skew_run
+.PHONY: port-skew-$(1)-$(3)
+port-skew-$(1)-$(3):
+	$$(MAKE) --no-print-directory $$(call spef,$(2),$(3))
+	mkdir -p $(MEASURE)/port_skew
+	@$$(call session,$(MEASURE)/port_skew/$(2)_$(3).log,DESIGN=$(2) CORNER=$(3) LIBS='$$(call libs,$(2),$(3))' \
+		ODB=$$(call final_odb,$(2)) SPEF=$$(call spef,$(2),$(3)) OUT_DIR=$(MEASURE)/port_skew/$(2) \
+		PART_TABLE=$(MEASURE)/port_skew/cobia_part/$(3).tsv $$(OPENROAD) scripts/port_skew.tcl,port_skew)
+endef
+$(foreach corner,$(MEASURE_CORNERS),$(eval $(call skew_run,part,cobia_part,$(corner))))
+$(foreach corner,$(MEASURE_CORNERS),$(eval $(call skew_run,top,cobia_prs,$(corner))))
+
+# The top reads the partition's tables, which a miss of the partition still writes.
+.PHONY: port-skew
+port-skew:
+	status=0; \
+	$(MAKE) --no-print-directory -k $(foreach corner,$(MEASURE_CORNERS),port-skew-part-$(corner)) || status=1; \
+	$(MAKE) --no-print-directory -k $(foreach corner,$(MEASURE_CORNERS),port-skew-top-$(corner)) || status=1; \
+	exit $$status
+
+# slack after global route against extracted slack, SS, mode func
+define correlation_run
+.PHONY: correlation-$(1)
+correlation-$(1):
+	$$(MAKE) --no-print-directory $$(call spef,$(2),SS)
+	mkdir -p $(MEASURE)/correlation/$(2)
+	@$$(call session,$(MEASURE)/correlation/$(2)/grt.log,DESIGN=$(2) STAGE=grt LIBS='$$(call libs,$(2),SS)' \
+		FLOW_HOME=$$(FLOW_HOME) OUT=$(MEASURE)/correlation/$(2)/grt.tsv $$(OPENROAD) scripts/endpoint_slack.tcl,endpoint_slack)
+	@$$(call session,$(MEASURE)/correlation/$(2)/final.log,DESIGN=$(2) STAGE=final LIBS='$$(call libs,$(2),SS)' \
+		SPEF=$$(call spef,$(2),SS) OUT=$(MEASURE)/correlation/$(2)/final.tsv $$(OPENROAD) scripts/endpoint_slack.tcl,endpoint_slack)
+	$$(PYTHON) scripts/correlation.py $(MEASURE)/correlation/$(2)/final.tsv $(MEASURE)/correlation/$(2)/grt.tsv \
+		--name "$(2) SS func" --out $(MEASURE)/correlation/$(2)/compared.tsv
+endef
+$(eval $(call correlation_run,part,cobia_part))
+$(eval $(call correlation_run,top,cobia_prs))
+
+.PHONY: correlation
+correlation: correlation-part correlation-top
+
+# SLVT share at each level, partition utilization, channels of the top
+.PHONY: slvt-share slvt-share-part slvt-share-top utilization channel-widths
+slvt-share: slvt-share-part slvt-share-top
+
+slvt-share-part:
+	$(ODB_PYTHON) scripts/slvt_share.py $(call final_odb,cobia_part)
+
+slvt-share-top:
+	$(ODB_PYTHON) scripts/slvt_share.py $(call final_odb,cobia_prs)
+
+utilization:
+	$(ODB_PYTHON) scripts/utilization.py $(call final_odb,cobia_part)
+
+channel-widths:
+	$(ODB_PYTHON) scripts/channel_widths.py $(call final_odb,cobia_prs)
+
+.PHONY: measure
+measure: flat-timing port-skew correlation slvt-share utilization channel-widths
+
+# each measurement fails on a planted fault
+# The flat timing runs mode func at SS with a 300 ps clock, and the port skew has the leaf clock buffer
+# of one input port register made ten times slower. The correlation compares the partition's tables
+# with 21 ps taken off every slack after global route.
+define LATE_LEAF_SDC
+set ends [lmap timing_path [find_timing_paths -from [get_ports hdr_*] -path_delay max -group_path_count 100 -endpoint_path_count 1] { get_property $$timing_path endpoint }]
+foreach end $$ends {
+    set sink [get_pins -of_objects [get_cells -of_objects $$end] -filter "is_register_clock"]
+    if {[llength $$sink]} break
+}
+set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $$sink] -filter "direction==output"]]
+puts "planted: [get_full_name $$leaf], which clocks [get_full_name $$sink], is ten times slower"
+set_timing_derate -early 10 -cell_delay $$leaf
+set_timing_derate -late 10 -cell_delay $$leaf
+endef
+
+.PHONY: measure-fails flat-timing-fails port-skew-fails correlation-fails slvt-share-fails utilization-fails channel-widths-fails
+measure-fails: flat-timing-fails port-skew-fails correlation-fails slvt-share-fails utilization-fails channel-widths-fails
+
+flat-timing-fails:
+	mkdir -p $(BAD)
+	printf 'set mode func\nset clk_period 300\nsource constraints/cobia_prs.sdc\n' > $(BAD)/cobia_prs.tight.sdc
+	if $(MAKE) --no-print-directory flat-timing-func-SS FLAT_SDC=$(BAD)/cobia_prs.tight.sdc FLAT_REPORTS=$(BAD)/flat_timing \
+		> $(BAD)/flat_timing.log 2>&1; then \
+		cat $(BAD)/flat_timing.log; echo "flat_timing passed a 300 ps clock"; exit 1; fi
+	grep '^flat_timing' $(BAD)/flat_timing.log
+	grep -q '^flat_timing func SS setup .*: FAIL' $(BAD)/flat_timing.log
+	@echo "flat_timing fails as it should on $(BAD)/cobia_prs.tight.sdc"
+
+$(BAD):
+	mkdir -p $@
+
+$(BAD)/late_leaf.sdc: measure.mk | $(BAD)
+	$(file > $@,$(LATE_LEAF_SDC))
+
+port-skew-fails: $(BAD)/late_leaf.sdc
+	$(MAKE) --no-print-directory $(call spef,cobia_part,SS)
+	if DESIGN=cobia_part CORNER=SS LIBS='$(call libs,cobia_part,SS)' ODB=$(call final_odb,cobia_part) \
+		SPEF=$(call spef,cobia_part,SS) OUT_DIR=$(BAD)/port_skew EXTRA_SDC=$(BAD)/late_leaf.sdc \
+		$(OPENROAD) scripts/port_skew.tcl > $(BAD)/port_skew.log 2>&1; then \
+		cat $(BAD)/port_skew.log; echo "port_skew passed a slow leaf buffer"; exit 1; fi
+	grep -E '^(planted|port_skew)' $(BAD)/port_skew.log
+	grep -q '^port_skew cobia_part SS port registers on clk: .*: FAIL' $(BAD)/port_skew.log
+	@echo "port_skew fails as it should on $(BAD)/late_leaf.sdc"
+
+correlation-fails:
+	$(MAKE) --no-print-directory correlation-part || true
+	test -s $(MEASURE)/correlation/cobia_part/final.tsv && test -s $(MEASURE)/correlation/cobia_part/grt.tsv
+	mkdir -p $(BAD)
+	awk -F'\t' -v OFS='\t' 'NR > 1 { $$2 = sprintf("%.2f", $$2 - 21) } { print }' \
+		$(MEASURE)/correlation/cobia_part/grt.tsv > $(BAD)/grt_minus_21ps.tsv
+	if $(PYTHON) scripts/correlation.py $(MEASURE)/correlation/cobia_part/final.tsv $(BAD)/grt_minus_21ps.tsv \
+		--name "cobia_part SS func" > $(BAD)/correlation.log 2>&1; then \
+		cat $(BAD)/correlation.log; echo "correlation passed slacks 21 ps apart"; exit 1; fi
+	cat $(BAD)/correlation.log
+	grep -q '^correlation cobia_part SS func .*: FAIL' $(BAD)/correlation.log
+	@echo "correlation fails as it should on $(BAD)/grt_minus_21ps.tsv"
+
+# a bad database for one layout measurement: fault (1), level (2), script (3), expected line (4)
+define layout_fails
+	mkdir -p $(BAD)
+	$(ODB_PYTHON) scripts/layout_fault.py $(1) $(call final_odb,$(2)) $(BAD)/$(1).odb
+	if $(ODB_PYTHON) scripts/$(3).py $(BAD)/$(1).odb > $(BAD)/$(3).log 2>&1; then \
+		cat $(BAD)/$(3).log; echo "$(3) passed $(BAD)/$(1).odb"; exit 1; fi
+	grep -v '^\[WARNING ORD-0039\]' $(BAD)/$(3).log
+	grep -q '$(4)' $(BAD)/$(3).log
+	@echo "$(3) fails as it should on $(BAD)/$(1).odb"
+endef
+
+slvt-share-fails:
+	$(call layout_fails,all_slvt,cobia_part,slvt_share,^slvt_share .*: FAIL)
+
+utilization-fails:
+	$(call layout_fails,half_macros,cobia_part,utilization,^utilization .*: FAIL)
+
+channel-widths-fails:
+	$(call layout_fails,wide_spine,cobia_prs,channel_widths,^channel_widths: FAIL)

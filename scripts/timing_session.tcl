@@ -1,0 +1,57 @@
+# shared steps of the measurement sessions, in sta and openroad
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "$name is not set"
+    }
+    return $default
+}
+
+proc require_files {args} {
+    foreach path $args {
+        if {![file isfile $path]} {
+            error "$path does not exist"
+        }
+    }
+}
+
+# LIBS holds the corner's Liberty files, as the flow lists them
+proc read_corner_libraries {} {
+    set libraries [setting LIBS]
+    require_files {*}$libraries
+    # the kit's cells carry timing groups on output pins, which the reader skips
+    suppress_msg 1212
+    foreach library $libraries {
+        read_liberty $library
+    }
+}
+
+# The constraints select their sign-off branch when FLOW_STAGE is unset. With clock_tree_built set,
+# the port delays count from the registers' mean clock arrival, as at sign-off.
+proc read_signoff_constraints {sdc} {
+    require_files $sdc
+    unset -nocomplain ::env(FLOW_STAGE)
+    set ::clock_tree_built 1
+    uplevel #0 [list source $sdc]
+    set_propagated_clock [all_clocks]
+}
+
+proc check_annotation {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "cannot read the parasitic annotation report: $text"
+    }
+    if {$unannotated || $partial} {
+        error "parasitics missing on $unannotated drivers and incomplete on $partial"
+    }
+}
+
+proc verdict {pass} {
+    return [expr {$pass ? "PASS" : "FAIL"}]
+}
