@@ -14,8 +14,11 @@ is built on ASAP7 with OpenROAD-flow-scripts at 1.0625 GHz (941 ps).
 The placed top: eight partitions (blue, with their pins in red) in two
 columns and four rows, the strips and channels between them.
 
-Status: trial netlist. Both levels are placed at 941 ps. Nothing is routed and
-nothing is signed off; `signoff/pending` lists every open item.
+Status: first full pass in progress, not signed off. The partition is routed
+to its detailed-route database at commit `cc3f0be` (runs/clock_tree.rst,
+runs/routing.rst); its finish stage, GDS, views and whole sign-off run, and the
+whole top from clock tree on, are not done yet. RTL freeze is not declared.
+`signoff/pending` lists every open item.
 
 ## Targets and results
 
@@ -39,15 +42,22 @@ SRAMs' typical-only views and are estimates.
 | channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
 | mutants | 26 of 30 and 14 of 20 caught | passed; the one survivor is equivalent (see tb/README.rst) | `make test`, `19b11d3` |
 | no control output unknown after reset | four-state simulation | passes (`make check-reset-x`) | `make test`, `43c9d4f` |
-| hold, routing, IR drop, DRC, LVS, correlation | as the specification's limits | not run yet | |
+| partition setup, clock tree | zero at the 57 ps margin | -0.4 ps WNS, -0.4 ps TNS; hold +6.3 ps after 5,568 hold buffers | `make cts-part`, `cc3f0be` |
+| partition setup, global route | zero at the 29 ps margin | +1.1 ps WNS; no overflow | `make route-part`, `cc3f0be` |
+| scan shift | every chain | passes on the placed partition and a placed top (`make check-scan-shift-part`) | `bb78968` |
+| crossings of the top | signoff crossings | passes on the placed top (8 of 8 items) | `1df7f0a` |
+| hold at sign-off, IR drop, DRC, LVS, correlation, flat timing | as the specification's limits | not run yet | |
 
 ## What is open
 
-- Clock trees, routing, GDS, abstracts from the routed partition and the whole
-  sign-off run of both levels.
-- The project's own scripts for flat timing, scan shift, skew, channel widths
-  and correlation.
-- Coverage in CI (from RTL freeze on).
+- The partition's finish stage, GDS and views; the top's clock tree, routing
+  and GDS on them; the whole sign-off run of both levels (`make signoff`).
+- The own measurement scripts (measure.mk) are written but not yet run on
+  final databases; the per-layer RC of flow/rc/layer_rc.tcl is not yet read by
+  the flow.
+- RTL freeze and the outline at 53% partition utilization; coverage in CI
+  from the freeze on (coverage measured this pass: 100% lines, 99.5% branches
+  at the top, 100% in the partition, before the reset change of `43b99e0`).
 - A known weakness of the APB bridge: a core reset that comes within a few
   `pclk` cycles after another can end its hold on the first reset's echo.
   Outcomes stay within the interface document's table. It is listed as
@@ -79,5 +89,7 @@ Verilog, KLayout and Python 3.11 (pytest for the model's tests). Only a
 
     make test           # what CI runs (.ci/run installs pytest and calls it)
     make place-part     # partition through placement
-    make place-top      # top through placement, on the partition's views
-    make pictures       # layout pictures of both placed levels
+    make route-part     # partition through detailed routing
+    make final-top      # partition to GDS, its views, then the top to GDS
+    make signoff        # both levels rebuilt, the sign-off command and the own checks
+    make pictures       # layout pictures of both routed levels
