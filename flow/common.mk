@@ -31,6 +31,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(FAST_BLOCK_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TYPICAL_BLOCK_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
+# per-layer R and C of the estimates before routing, fitted to OpenRCX extraction of the routed partition
+# (make layer-rc writes it)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/rc/layer_rc.tcl
+
 # floorplan
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -11,7 +11,7 @@ read_corner_libraries
 if {$stage eq "grt"} {
     # The flow's own SDC of this stage carries the route margin, so the committed one is read instead.
     set odb [setting ODB $results/5_1_grt.odb]
-    set rc [setting RC [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/setRC.tcl]
+    set rc [setting RC [file dirname [info script]]/../flow/rc/layer_rc.tcl]
     require_files $odb $rc
     read_db $odb
     source $rc

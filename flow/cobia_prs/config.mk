@@ -6,7 +6,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/cobia_prs.func.sdc
 # The partition is read as its Liberty cell, which has no parameters, so its RTL stays out.
 export VERILOG_FILES = $(filter-out %/cobia_part.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 
-# partition views, written from the placed partition
+# views of the routed partition
 export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/views
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/cobia_part.lef
 export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/cobia_part_slow.lib

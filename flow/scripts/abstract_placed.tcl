@@ -8,7 +8,7 @@ if {[llength $::env(CORNERS)] != 1} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # ideal clock network
 # The tree is not built at placement, and an unbuffered clock gate driving a whole register bank would

@@ -48,7 +48,7 @@ switch $planted {
     close $source
     close $file
     read_sdc $sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(LAYER_PARASITICS_FILE)
     estimate_parasitics -placement
     set check check_constrained.tcl
   }
