@@ -529,13 +529,21 @@ period of the other clock. The bridge therefore keeps a hold state in the
    is asserted. ``presetn`` reaches the ``clk`` domain from its ``pclk``
    synchronizer through a second synchronizer and one register, so the
    ``clk`` half never leaves a ``presetn`` before the ``pclk`` half has.
+   A phase bit in the ``clk`` domain flips each time a core reset sets
+   ``hold``. Only ``presetn`` resets it to 0, because the core reset is what
+   flips it.
 2. The ``pclk`` half sees ``hold`` through its synchronizer and drops
    core-ready. From then on every table access ends at once with
    ``apb_pslverr`` and no effect, and a transfer that was outstanding ends the
-   same way. It returns what it has seen of ``hold`` as an echo.
+   same way. It returns what it has seen of ``hold`` as an echo. The phase
+   reaches ``pclk`` through a synchronizer of its own, and the ``pclk`` half
+   captures it while it sees ``hold`` set and returns the captured phase
+   through another synchronizer. ``presetn`` clears the echo and the
+   captured phase.
 3. The ``clk`` half clears ``hold`` only when neither reset is asserted, the
-   echo of ``hold`` has come back from ``pclk``, and no table access it
-   started is still in flight on the table bus.
+   echo of ``hold`` has come back from ``pclk`` with a phase equal to the
+   current one, and no table access it started is still in flight on the
+   table bus.
 4. Core-ready rises in ``pclk`` when the cleared ``hold`` arrives there, and
    only after ``pclk`` has seen ``hold`` set at least once since its own
    reset.
@@ -544,12 +552,18 @@ While ``hold`` is set, the ``clk`` half starts no access and makes its
 acknowledge toggle follow the synchronized request toggle, so every request
 made before or during the reset is absorbed without effect and ends with
 ``apb_pslverr``. Because ``hold`` stays set until the ``pclk`` half has seen
-it, a short core reset between two ``pclk`` edges still reaches the bridge,
-and because the ``clk`` half leaves its hold only after the ``pclk`` registers
-have been cleared, a short ``presetn`` cannot leave the two halves out of
-step. The bridge starts a new table access only while core-ready is high and
-no transfer is outstanding. ``rst_n`` is also synchronized into ``pclk``, so
-that core-ready falls at once on a long core reset.
+it, a short core reset between two ``pclk`` edges still reaches the bridge.
+The phase keeps this true for a core reset that comes while the echo of the
+previous ``hold`` is still on its way back, because that echo returns the old
+phase. When ``pclk`` sees ``hold`` set without a gap across two core resets,
+it captures the new phase once that arrives, so the second ``hold`` ends as
+well. Because the ``clk`` half leaves its hold only after the ``pclk``
+registers have been cleared, a short ``presetn`` cannot leave the two halves
+out of step. After ``presetn`` the phase and its captured copy are both 0, and
+the cleared echo still requires the round trip. The bridge starts a new table
+access only while core-ready is high and no transfer is outstanding. ``rst_n``
+is also synchronized into ``pclk``, so that core-ready falls at once on a long
+core reset.
 
 A write that was outstanding when the core entered reset ends with
 ``apb_pslverr`` whether or not it had reached the table. Every table write is

@@ -45,10 +45,13 @@ module cobia_apb (
   logic        response_error;
   logic [31:0] response_data;
 
+  logic        hold_phase;
   logic        hold_pclk;
+  logic        hold_phase_pclk;
   logic        ack_pclk;
   logic        hold_seen;
   logic        hold_echo;
+  logic        echo_phase;
   logic        core_ready;
   logic        access_ready;
   logic        request;
@@ -140,6 +143,12 @@ module cobia_apb (
     .q  (hold_pclk)
   );
 
+  cobia_sync2 u_hold_phase_pclk (
+    .clk(pclk),
+    .d  (hold_phase),
+    .q  (hold_phase_pclk)
+  );
+
   cobia_sync2 u_ack_pclk (
     .clk(pclk),
     .d  (ack),
@@ -150,15 +159,21 @@ module cobia_apb (
   // After an apb reset core-ready waits for one whole hold cycle, so the clk half is known to have
   // absorbed the request toggle that the reset cleared. The echo tells the clk half that this side has
   // seen hold, and is cleared by the apb reset so that an echo from before the reset cannot end hold.
+  // The phase of hold is taken only while hold is seen, so a returned phase that matches proves that
+  // this side has seen the current hold and not an earlier one.
   always_ff @(posedge pclk) begin
     if (!presetn_pclk) begin
       hold_seen  <= 1'b0;
       hold_echo  <= 1'b0;
+      echo_phase <= 1'b0;
       core_ready <= 1'b0;
     end else begin
       hold_seen  <= hold_seen | hold_pclk;
       hold_echo  <= hold_pclk;
       core_ready <= rst_n_pclk & hold_seen & !hold_pclk;
+      if (hold_pclk) begin
+        echo_phase <= hold_phase_pclk;
+      end
     end
   end
 
@@ -240,6 +255,7 @@ module cobia_apb (
 
   logic        request_clk;
   logic        echo_clk;
+  logic        echo_phase_clk;
   logic        table_busy;
   logic [7:0]  pending;
   logic [1:0]  tenant_step;
@@ -264,11 +280,27 @@ module cobia_apb (
     .q  (echo_clk)
   );
 
+  cobia_sync2 u_echo_phase_clk (
+    .clk(clk),
+    .d  (echo_phase),
+    .q  (echo_phase_clk)
+  );
+
   // hold
+  // The phase flips each time a core reset sets hold, so an echo still on its way back from the last
+  // hold cannot end this one. Only the apb reset clears the phase, and it clears the echo as well.
+  always_ff @(posedge clk) begin
+    if (!presetn_clk) begin
+      hold_phase <= 1'b0;
+    end else if (!core_rst_n && !hold) begin
+      hold_phase <= !hold_phase;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n || !presetn_clk) begin
       hold <= 1'b1;
-    end else if (echo_clk && !busy) begin
+    end else if (echo_clk && echo_phase_clk == hold_phase && !busy) begin
       hold <= 1'b0;
     end
   end

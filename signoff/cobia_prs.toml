@@ -101,6 +101,16 @@ from = ["u_apb.request", "u_apb.hold_echo", "u_apb.ack", "u_apb.hold"]
 reason = "request and echo toggles into clk, acknowledge toggle and hold level into pclk, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.hold_phase"]
+reason = "phase of hold into pclk through a two-flop synchronizer; it changes only on the edge that sets hold, and pclk takes it only while it sees hold"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.echo_phase"]
+reason = "captured phase back into clk through a two-flop synchronizer; clk ends hold on it only together with the echo"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.table_write", "u_apb.table_wdata", "u_apb.table_address", "u_apb.table_select", "u_apb.held_tenant"]
 reason = "the held transfer is written before the request toggles and stays until the acknowledge returns; clk takes it only on the edge that follows the synchronized request"

@@ -53,15 +53,10 @@ SRAMs' typical-only views and are estimates.
 - The partition's finish stage, GDS and views; the top's clock tree, routing
   and GDS on them; the whole sign-off run of both levels (`make signoff`).
 - The own measurement scripts (measure.mk) are written but not yet run on
-  final databases; the per-layer RC of flow/rc/layer_rc.tcl is not yet read by
-  the flow.
+  final databases.
 - RTL freeze and the outline at 53% partition utilization; coverage in CI
   from the freeze on (coverage measured this pass: 100% lines, 99.5% branches
   at the top, 100% in the partition, before the reset change of `43b99e0`).
-- A known weakness of the APB bridge: a core reset that comes within a few
-  `pclk` cycles after another can end its hold on the first reset's echo.
-  Outcomes stay within the interface document's table. It is listed as
-  `bridge_hold_echo` in `signoff/pending`.
 
 ## Layout of the repository
 
