@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff
 
 .PHONY: test test-model test-cases test-bench test-early
-test: test-model test-cases test-bench check-reset-x check-reset-x-fails check-floorplan check-floorplan-fails check-flow-faults test-early
+test: test-model test-cases test-bench check-reset-x check-reset-x-fails check-hold-rule check-hold-rule-fails check-floorplan check-floorplan-fails check-flow-faults test-early
 
 test-model:
 	$(PYTEST) -q model/tests
@@ -43,6 +43,28 @@ check-reset-x-fails:
 	cat $(RESET_X)/bad.log
 	grep -q "^reset_x: phv_valid is unknown" $(RESET_X)/bad.log
 	@echo "reset_four_state fails as it should on $(RESET_X)/bad/cobia_port_out.sv"
+
+# the bridge's hold rule, read inside the design by a probe beside the bench
+HOLD_RULE = build/hold_rule
+
+.PHONY: check-hold-rule check-hold-rule-fails
+check-hold-rule:
+	tb/probe/hold_rule.sh --out $(HOLD_RULE)/run +test=reset_handshake
+
+# a bridge that ends hold on any echo, without the phase check, must fail, because its clk half then
+# clears the hold of a second core reset on the echo of the first
+check-hold-rule-fails:
+	mkdir -p $(HOLD_RULE)/bad
+	sed -e 's/echo_clk && echo_phase_clk == hold_phase && !busy/echo_clk \&\& !busy/' \
+		rtl/cobia_apb.sv > $(HOLD_RULE)/bad/cobia_apb.sv
+	! grep -q "echo_phase_clk == hold_phase" $(HOLD_RULE)/bad/cobia_apb.sv
+	grep -q "echo_clk && !busy" $(HOLD_RULE)/bad/cobia_apb.sv
+	if tb/probe/hold_rule.sh --out $(HOLD_RULE)/bad_run \
+		--replace rtl/cobia_apb.sv=$(HOLD_RULE)/bad/cobia_apb.sv +test=reset_handshake > $(HOLD_RULE)/bad.log 2>&1; then \
+		cat $(HOLD_RULE)/bad.log; echo "hold_rule passed the bridge without the phase of hold"; exit 1; fi
+	cat $(HOLD_RULE)/bad.log
+	grep -q "^HOLD_RULE FAIL: [1-9][0-9]* of [0-9]* hold pulses cleared early" $(HOLD_RULE)/bad.log
+	@echo "hold_rule fails as it should on $(HOLD_RULE)/bad/cobia_apb.sv"
 
 # scan shift through every chain of each level's netlist
 SCAN_OUT = build/scan

@@ -143,6 +143,10 @@ module cobia_tb;
   int core_completed = 0;
   int apb_aborted = 0;
   int apb_completed = 0;
+  int pair_count = 0;
+  int traffic_completed = 0;
+  int traffic_errored = 0;
+  int traffic_cut = 0;
   function automatic string hex(input logic [255:0] value);
     return $sformatf("%064h", value);
   endfunction
@@ -163,6 +167,9 @@ module cobia_tb;
     if (directed)
       $display("reset_handshake: core reset during a write: %0d absorbed, %0d ended with pslverr, %0d completed; apb reset during a write: %0d aborted, %0d completed",
                core_absorbed, core_errored, core_completed, apb_aborted, apb_completed);
+    if (directed)
+      $display("reset_handshake: %0d reset pairs; table writes during them: %0d completed, %0d ended with pslverr, %0d cut",
+               pair_count, traffic_completed, traffic_errored, traffic_cut);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -499,6 +506,14 @@ module cobia_tb;
     apb_request(1'b1, address, data, 32'h0, 4'hf, 1'b0, 1'b0, "", now);
     error = response_error;
     status = response_status;
+  endtask
+
+  task automatic unchecked_read(input logic [19:0] address, output bit error, output int status,
+                                output logic [31:0] data);
+    apb_request(1'b0, address, 32'h0, 32'h0, 4'h0, 1'b0, 1'b0, "", 1'b0);
+    error = response_error;
+    status = response_status;
+    data = response_data;
   endtask
 
   // case run: apb process
@@ -961,6 +976,131 @@ module cobia_tb;
     write_once(node, pattern(scenario, 3), label);
   endtask
 
+  // reset pairs, with table traffic running through them
+  localparam int LIVE_TIMEOUT = 150;
+
+  bit          traffic_on = 1'b0;
+  bit          traffic_busy = 1'b0;
+  bit          traffic_live = 1'b0;
+  realtime     traffic_since = 0.0;
+  int          traffic_scenario = 0;
+  logic [19:0] traffic_target = '0;
+  logic [31:0] traffic_values [$];
+  realtime     presetn_rise_time = 0.0;
+
+  always @(posedge presetn)
+    presetn_rise_time = $realtime;
+
+  function automatic bit traffic_possible(input logic [31:0] value);
+    foreach (traffic_values[index])
+      if (traffic_values[index] === value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A write that ends with pslverr or is cut may or may not have taken effect, so the staging word can
+  // hold any value written since the last one that completed or was read back.
+  initial begin : pair_traffic
+    bit          error;
+    int          status;
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime     start;
+    int          step = 0;
+    forever begin
+      wait (traffic_on);
+      traffic_busy = 1'b1;
+      start = $realtime;
+      case (step % 3)
+        0: begin
+          value = {4'hc, 12'(traffic_scenario), 16'(step)};
+          unchecked_write(traffic_target, value, error, status);
+          if (status == 0 && !error) begin
+            traffic_completed++;
+            traffic_values.delete();
+            traffic_values.push_back(value);
+            if (start >= traffic_since)
+              traffic_live = 1'b1;
+          end else if (status != 2) begin
+            if (status == 0)
+              traffic_errored++;
+            else
+              traffic_cut++;
+            traffic_values.push_back(value);
+          end
+        end
+        1: begin
+          unchecked_read(traffic_target, error, status, data);
+          if (status == 0 && !error) begin
+            if (!traffic_possible(data))
+              fail($sformatf("reset pair %0d: staging read 0x%05h = 0x%08h, which no write left there", traffic_scenario,
+                             traffic_target, data));
+            traffic_values.delete();
+            traffic_values.push_back(data);
+          end
+        end
+        // the bridge's own reset still holds pready for two pclk cycles after presetn rises
+        default: begin
+          unchecked_read(STATUS_ADDRESS, error, status, data);
+          if (status == 0 && (error || data[31:1] !== 31'h0))
+            fail($sformatf("reset pair %0d: STATUS = 0x%08h with pslverr %0b", traffic_scenario, data, error));
+          else if (status == 0 && response_cycles != 1 && start > presetn_rise_time + 30.0)
+            fail($sformatf("reset pair %0d: STATUS answered in access cycle %0d", traffic_scenario, response_cycles));
+        end
+      endcase
+      step++;
+      traffic_busy = 1'b0;
+    end
+  end
+
+  // rst_n for 4 clk cycles, its minimum, or presetn for 22, just over its minimum of 2 pclk cycles
+  task automatic reset_pulse(input bit apb);
+    if (apb) begin
+      presetn = 1'b0;
+      repeat (22) @(negedge clk);
+      presetn = 1'b1;
+    end else begin
+      rst_n = 1'b0;
+      repeat (4) @(negedge clk);
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // the first reset falls phase clk cycles after a pclk edge, the second delay cycles after the first
+  // rises, counted in clk cycles for rst_n and in pclk cycles for presetn, which then waits for a
+  // falling clk edge
+  task automatic reset_pair(input int scenario, input bit first_apb, input bit second_apb, input int delay,
+                            input int phase);
+    string first = first_apb ? "presetn" : "rst_n";
+    string second = second_apb ? "presetn" : "rst_n";
+    string unit = second_apb ? "pclk" : "clk";
+    string label = $sformatf("reset pair %0d: %s, then %s %0d %s cycles later, phase %0d", scenario, first, second,
+                             delay, unit, phase);
+    int    waited;
+    if (verbose)
+      $display("%0.3f ns: %s", $realtime, label);
+    traffic_scenario = scenario;
+    @(posedge pclk);
+    repeat (phase) @(negedge clk);
+    reset_pulse(first_apb);
+    if (second_apb) begin
+      #(delay * 10.0);
+      @(negedge clk);
+    end else begin
+      repeat (delay) @(negedge clk);
+    end
+    reset_pulse(second_apb);
+
+    traffic_since = $realtime;
+    traffic_live = 1'b0;
+    for (waited = 0; !traffic_live && waited < LIVE_TIMEOUT; waited++)
+      @(posedge pclk);
+    if (!traffic_live)
+      fail($sformatf("%s: no staging write completed within %0d pclk cycles after the second reset", label,
+                     LIVE_TIMEOUT));
+    pair_count++;
+  endtask
+
   // the parts run as processes of their own, one after the other, because a simulator that inlines
   // tasks would otherwise build one very long process
   int directed_part = 0;
@@ -1016,6 +1156,40 @@ module cobia_tb;
       end
     end
     directed_part = 6;
+  end
+
+  initial begin : directed_reset_pairs
+    int kind;
+    int delay;
+    int scenario = 200;
+    wait (directed_part == 6);
+    traffic_target = stage_address(3, 5);
+    wait_core_ready("reset pairs");
+    expect_write(traffic_target, 32'hc0000000, 4'hf, 1'b0, "reset pairs, first staging write");
+    traffic_values.push_back(32'hc0000000);
+    traffic_on = 1'b1;
+
+    // a core reset after either reset, across the time in which the first hold clears and its echo
+    // returns to 0; the first reset falls 1, 4 or 7 clk cycles after a pclk edge, in turn
+    for (delay = 12; delay <= 57; delay += 3) begin
+      reset_pair(scenario, 1'b0, 1'b0, delay, 1 + scenario % 3 * 3);
+      scenario++;
+    end
+    for (delay = 16; delay <= 61; delay += 5) begin
+      reset_pair(scenario, 1'b1, 1'b0, delay, 1 + scenario % 3 * 3);
+      scenario++;
+    end
+
+    // an apb reset after either reset
+    for (kind = 0; kind < 2; kind++) begin
+      for (delay = 0; delay <= 1; delay++) begin
+        reset_pair(scenario, kind[0], 1'b1, delay, 1 + scenario % 3 * 3);
+        scenario++;
+      end
+    end
+    traffic_on = 1'b0;
+    wait (!traffic_busy);
+    directed_part = 7;
   end
 
   // clocks
@@ -1105,7 +1279,7 @@ module cobia_tb;
     apb_monitor = 1'b1;
     if (directed) begin
       directed_part = 1;
-      wait (directed_part == 6);
+      wait (directed_part == 7);
     end else begin
       run_commands();
     end
