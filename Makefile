@@ -83,6 +83,27 @@ $(EARLY_VIEWS)/cobia_part.lef: $(PART_RESULTS)/3_place.odb flow/scripts/abstract
 synth-top-placed: abstract-part-placed
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_prs/config.mk PARTITION_VIEWS=$(EARLY_VIEWS) synth
 
+# The top can run to detailed route on views of the partition's global-route database, while the
+# partition is still routed. Its finish stage then reads the routed partition's views (finish-top-views).
+GRT_VIEWS = $(CURDIR)/$(FLOW_BUILD)/views_grt
+TOP_GRT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_prs/config.mk PARTITION_VIEWS=$(GRT_VIEWS) \
+	PARTITION_GDS=$(CURDIR)/$(PART_RESULTS)/6_final.gds
+
+.PHONY: abstract-part-grt route-top-grt finish-top-views
+abstract-part-grt: $(GRT_VIEWS)/cobia_part.lef
+
+$(GRT_VIEWS)/cobia_part.lef: $(PART_RESULTS)/5_1_grt.odb flow/scripts/abstract.tcl constraints/cobia_part.sdc
+	for corner in fast typical slow; do \
+		$(PART) run CORNERS=$$corner FLOW_STAGE=abstract ABSTRACT_DIR=$(GRT_VIEWS) ABSTRACT_SOURCE=grt \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_grt_$$corner || exit 1; \
+	done
+
+route-top-grt: abstract-part-grt
+	$(TOP_GRT) route
+
+finish-top-views: abstract-part
+	$(TOP) do-finish do-gds
+
 # top, on the partition's views
 .PHONY: synth-top place-top cts-top route-top final-top timing-top
 synth-top: abstract-part

@@ -6,8 +6,15 @@ if {[llength $::env(CORNERS)] != 1} {
   error "abstract: write one corner a session, not $::env(CORNERS)"
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Views of the global-route database let the top start while the partition is in detailed route.
+if {[env_var_equals ABSTRACT_SOURCE grt]} {
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -global_routing
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 
 # The constraints are read without a driving cell, because write_timing_model would add its delay to
 # every arc.
