@@ -5,7 +5,7 @@
 # stands for the partition's own insertion delay, so that a top register and the partition register at
 # the other end of a crossing are clocked together. Registers join the row nearest them; those of the
 # north and south strips join the first and last rows.
-global chain_rows partition_insertion chain_master
+global chain_rows balance_rows partition_insertion chain_master
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -49,9 +49,15 @@ foreach inst [$block getInsts] {
 set view [open [lindex $::env(SLOW_BLOCK_LIBS) 0]]
 set text [read $view]
 close $view
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> partition_insertion]} {
-  error "clock_top: no max_clock_tree_path in [lindex $::env(SLOW_BLOCK_LIBS) 0]"
+# The view gives the earliest and latest register of the partition. Top registers aim at the middle,
+# where the partition's port registers lie.
+set pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+foreach bound {min max} {
+  if {![regexp "timing_type : $bound$pattern" $text -> insertion($bound)]} {
+    error "clock_top: no ${bound}_clock_tree_path in [lindex $::env(SLOW_BLOCK_LIBS) 0]"
+  }
 }
+set partition_insertion [expr {($insertion(min) + $insertion(max)) / 2}]
 
 # spine and row channels
 set first [lindex [dict get $rows 0] 0]
@@ -75,13 +81,32 @@ set trunk_input [new_clock_net clk_root]
 new_buffer $trunk_master clkbuf_root $spine_x $root_y $clock_net $trunk_input
 set row_nets {}
 set row_centres {}
+set balance_rows {}
+set chain_delay_ps 22.0
+set trunk_step_ps 128.0
+set last_row [expr {[dict size $rows] - 1}]
 dict for {row insts} [lsort -stride 2 -integer -index 0 $rows] {
   set top [expr {[[[lindex $insts 0] getBBox] yMax] / double($micron)}]
   set bottom [expr {[[[lindex $insts 0] getBBox] yMin] / double($micron)}]
   set channel_y [expr {$top + 4.0}]
-  set row_net [new_clock_net clk_trunk_$row]
-  new_buffer $trunk_master clkbuf_trunk_$row $spine_x $channel_y $trunk_input $row_net
-  set trunk_input $row_net
+  set trunk_net [new_clock_net clk_trunk_$row]
+  new_buffer $trunk_master clkbuf_trunk_$row $spine_x $channel_y $trunk_input $trunk_net
+  set trunk_input $trunk_net
+
+  # row balance chain
+  # The trunk buffers stand one after another down the spine, so every row but the last waits here for
+  # the trunk below it. clock_top_post.tcl sets the length once the tree is built.
+  set row_net [new_clock_net clk_row_$row]
+  set balance_links [expr {max(1, round(($last_row - $row) * $trunk_step_ps / $chain_delay_ps))}]
+  set input $trunk_net
+  set balance {}
+  for {set link 0} {$link < $balance_links} {incr link} {
+    set output [expr {$link == $balance_links - 1 ? $row_net : [new_clock_net clk_balance_${row}_$link]}]
+    lappend balance [new_buffer $chain_master clkbuf_balance_${row}_$link [expr {$spine_x + 3.0}] \
+      [expr {$channel_y - 1.0}] $input $output]
+    set input $output
+  }
+  dict set balance_rows $row [list $balance $row_net]
   lappend row_nets $row_net
   lappend row_centres [expr {($top + $bottom) / 2}]
 
@@ -97,7 +122,6 @@ dict for {row insts} [lsort -stride 2 -integer -index 0 $rows] {
 }
 
 # register groups and their delay chains
-set chain_delay_ps 22.0
 set tree_estimate_ps 120.0
 set links [expr {max(1, round(($partition_insertion - $tree_estimate_ps) / $chain_delay_ps))}]
 proc ::nearest_row {y} {
@@ -118,8 +142,8 @@ foreach iterm $sinks {
 set chain_rows {}
 set tree_nets {}
 foreach row_net $row_nets row [lsearch -all $row_nets *] {
-  set trunk_buffer [[lindex [lmap iterm [$row_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-  set chain_y [expr {[lindex [$trunk_buffer getLocation] 1] / double($micron) - 1.0}]
+  set row_driver [[lindex [lmap iterm [$row_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set chain_y [expr {[lindex [$row_driver getLocation] 1] / double($micron)}]
   set group_net [new_clock_net clk_registers_$row]
   set input $row_net
   set chain {}
@@ -135,6 +159,24 @@ foreach row_net $row_nets row [lsearch -all $row_nets *] {
   dict set chain_rows $row [list $chain $group_net]
 }
 utl::info FLW 23 [format "top clock: partition insertion %.0f ps, %d chain buffers a row" $partition_insertion $links]
+
+# The tree builder clones the driver of a listed net whose sinks lie far apart, and the clone's net,
+# which is not listed, gets no tree. The last chain links and the clock gates are legalized and held
+# in place, which stops the cloning, and clock_top_post.tcl releases them.
+detailed_placement
+global held_clock_insts
+set held_clock_insts {}
+dict for {row entry} $chain_rows {
+  lappend held_clock_insts [lindex [lindex $entry 0] end]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend held_clock_insts $inst
+  }
+}
+foreach inst $held_clock_insts {
+  $inst setPlacementStatus FIRM
+}
 
 # trees under the groups, the clock gates and pclk
 foreach net [$block getNets] {

@@ -1,13 +1,26 @@
 # top delay chains against the partitions' insertion delay
-# Each row's chain gains or loses buffers until the mean arrival of the row's registers, behind clock
-# gates too, matches the row's partition clock pins plus the partition's insertion delay at the slow
-# corner.
-global chain_rows partition_insertion chain_master
+# The row balance chains first gain buffers until every row's partition clock pins see the clock with
+# the last row's. Each row's register chain then gains or loses buffers until the mean arrival of the
+# row's registers, behind clock gates too, matches the row's partition clock pins plus the partition's
+# insertion delay at the slow corner. Each is set twice, since the first step uses an assumed buffer
+# delay.
+global chain_rows balance_rows partition_insertion chain_master held_clock_insts
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 
-proc row_offsets {} {
+foreach inst $held_clock_insts {
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_arrival {row} {
+  set sum 0.0
+  foreach index [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+    set sum [expr {$sum + [get_property [get_pins u_part$index/clk] arrival_max_rise] / 2}]
+  }
+  return $sum
+}
+
+proc register_offsets {} {
   set sums {}
   set counts {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
@@ -19,62 +32,91 @@ proc row_offsets {} {
   }
   set offsets {}
   dict for {row sum} $sums {
-    set target 0.0
-    foreach index [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
-      set target [expr {$target + [get_property [get_pins u_part$index/clk] arrival_max_rise] / 2}]
-    }
-    dict set offsets $row [expr {$target + $::partition_insertion - $sum / [dict get $counts $row]}]
+    dict set offsets $row [expr {[pin_arrival $row] + $::partition_insertion - $sum / [dict get $counts $row]}]
   }
   return $offsets
+}
+
+proc output_iterm {inst} {
+  return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+}
+
+proc input_iterm {inst} {
+  return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+}
+
+# Links are added at the end of a chain and taken from its start. Returns the new chain.
+proc change_chain {chain output_net change name} {
+  set block [ord::get_db_block]
+  if {$change > 0} {
+    set last [lindex $chain end]
+    lassign [$last getLocation] x y
+    set step [incr ::chain_changes]
+    set input [odb::dbNet_create $block ${name}_extra_$step]
+    $input setSigType CLOCK
+    [output_iterm $last] connect $input
+    for {set link 0} {$link < $change} {incr link} {
+      set output [expr {$link == $change - 1 ? $output_net : [odb::dbNet_create $block ${name}_extra_${step}_$link]}]
+      $output setSigType CLOCK
+      set buffer [odb::dbInst_create $block $::chain_master ${name}_extra_${step}_$link]
+      [input_iterm $buffer] connect $input
+      [output_iterm $buffer] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer
+      set input $output
+    }
+  } elseif {$change < 0} {
+    set removed [expr {min(-$change, [llength $chain] - 1)}]
+    set chain_input [[input_iterm [lindex $chain 0]] getNet]
+    [input_iterm [lindex $chain $removed]] connect $chain_input
+    foreach buffer [lrange $chain 0 [expr {$removed - 1}]] {
+      set net [[output_iterm $buffer] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set chain [lrange $chain $removed end]
+  }
+  return $chain
+}
+
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set chain_delay_ps 22.0
-dict for {row offset} [row_offsets] {
-  lassign [dict get $chain_rows $row] chain group_net
-  set change [expr {round($offset / $chain_delay_ps)}]
-  if {$change > 0} {
-    # more links at the end of the chain
-    set last [lindex $chain end]
-    lassign [$last getLocation] x y
-    set input [odb::dbNet_create $block clk_chain_${row}_extra]
-    $input setSigType CLOCK
-    [lindex [lmap iterm [$last getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $input
-    for {set link 0} {$link < $change} {incr link} {
-      set output [expr {$link == $change - 1 ? $group_net : [odb::dbNet_create $block clk_chain_${row}_extra_$link]}]
-      $output setSigType CLOCK
-      set buffer [odb::dbInst_create $block $chain_master clkbuf_chain_${row}_extra_$link]
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $input
-        } elseif {[$iterm isOutputSignal]} {
-          $iterm connect $output
-        }
-      }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set input $output
-    }
-  } elseif {$change < 0} {
-    # fewer links, taken from the start of the chain
-    set removed [expr {min(-$change, [llength $chain] - 1)}]
-    set head [lindex $chain 0]
-    set row_net [[lindex [lmap iterm [$head getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-    set keep [lindex $chain $removed]
-    set keep_input [lindex [lmap iterm [$keep getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set old [$keep_input getNet]
-    $keep_input connect $row_net
-    foreach buffer [lrange $chain 0 [expr {$removed - 1}]] {
-      set output [[lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-    }
+set ::chain_changes 0
+
+# rows against the last row
+foreach pass {1 2} {
+  set arrivals [lmap row [dict keys $balance_rows] {pin_arrival $row}]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  foreach row [dict keys $balance_rows] arrival $arrivals {
+    lassign [dict get $balance_rows $row] chain row_net
+    set change [expr {round(($target - $arrival) / $chain_delay_ps)}]
+    dict set balance_rows $row [list [change_chain $chain $row_net $change clkbuf_balance_${row}] $row_net]
+    utl::info FLW 26 [format "pass %d, row %d: partition clock pins %.0f ps before the last row's, balance chain changed by %d" \
+      $pass $row [expr {$target - $arrival}] $change]
   }
-  utl::info FLW 24 [format "row %d: registers %.0f ps off the partitions' registers, chain changed by %d" $row $offset $change]
+  settle
 }
-detailed_placement
-estimate_parasitics -placement
-dict for {row offset} [row_offsets] {
-  utl::info FLW 25 [format "row %d: registers %.0f ps off the partitions' registers" $row $offset]
+
+# registers against their row's partitions
+foreach pass {1 2} {
+  dict for {row offset} [register_offsets] {
+    lassign [dict get $chain_rows $row] chain group_net
+    set change [expr {round($offset / $chain_delay_ps)}]
+    dict set chain_rows $row [list [change_chain $chain $group_net $change clkbuf_chain_${row}] $group_net]
+    utl::info FLW 24 [format "pass %d, row %d: registers %.0f ps off the partitions' registers, chain changed by %d" \
+      $pass $row $offset $change]
+  }
+  settle
+}
+
+foreach row [dict keys $balance_rows] {
+  utl::info FLW 25 [format "row %d: partition clock pins at %.0f ps, registers %.0f ps off the partitions' registers" \
+    $row [pin_arrival $row] [dict get [register_offsets] $row]]
 }
