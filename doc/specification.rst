@@ -639,12 +639,15 @@ The core clock enters at the middle of the north edge. The top's tree runs a
 trunk down the spine and a branch along each row channel to the partitions'
 clock pins, at the middle of their north edges, and to the strip registers. It
 is balanced against the insertion delay that the partitions' Liberty views
-give. The trunk has a buffer at the channel above each row, which drives a
-buffer beside each partition clock pin of the row and a delay chain for the
-top's registers nearest that row. The chain is sized after the tree is built
-until the row's registers are clocked with the partition registers at the
-slow corner, and the tree builder grows the trees below the chains and the
-clock gates.
+give. The trunk has a buffer at the channel above each row. Because these
+buffers stand one after another, each row has a balance chain after its trunk
+buffer, which drives a buffer beside each partition clock pin of the row and a
+delay chain for the top's registers nearest that row. After the tree is built
+the balance chains are sized until every row's partition clock pins see the
+clock with the last row's, and each register chain until the row's registers
+are clocked at the middle of the earliest and latest partition register that
+the slow view gives. The tree builder grows the trees below the register
+chains and the clock gates.
 
 Inside the partition the tree builder grows the register tree and the clock
 gates' trees. The memories' clock pins are taken off the net before the tree
