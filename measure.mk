@@ -10,17 +10,20 @@ OPENROAD = openroad -threads 1 -no_init -no_splash -exit
 ODB_PYTHON = openroad -threads 1 -python -exit
 
 # inputs of a level (1) at a corner (2)
-# The netlist and parasitics are the sign-off run's, else the flow's netlist and an OpenRCX extraction of
-# the routed database. The Liberty lists are the flow's, so the top's includes the partition's view.
+# The netlist and parasitics are the sign-off run's where it is newer than the routed database, else the
+# flow's netlist and an OpenRCX extraction of the routed database. The Liberty lists are the flow's, so
+# the top's includes the partition's view.
 level_out = $(if $(filter cobia_part,$(1)),$(PART_OUT),$(TOP_OUT))
 final_odb = $(FLOW_BUILD)/results/asap7/$(1)/base/6_final.odb
-netlist = $(or $(wildcard $(call level_out,$(1))/layout/final.v),$(FLOW_BUILD)/results/asap7/$(1)/base/6_final.v)
-spef = $(or $(wildcard $(call level_out,$(1))/parasitics/$(2).spef),$(MEASURE)/spef/$(1).spef)
+grt_odb = $(FLOW_BUILD)/results/asap7/$(1)/base/5_1_grt.odb
+newer_than_odb = $(shell [ -f $(2) ] && [ $(2) -nt $(call final_odb,$(1)) ] && echo $(2))
+netlist = $(or $(call newer_than_odb,$(1),$(call level_out,$(1))/layout/final.v),$(FLOW_BUILD)/results/asap7/$(1)/base/6_final.v)
+spef = $(or $(call newer_than_odb,$(1),$(call level_out,$(1))/parasitics/$(2).spef),$(MEASURE)/spef/$(1).spef)
 flow = $(if $(filter cobia_part,$(1)),$(PART),$(TOP))
 libs = $(shell $(call flow,$(1)) print-$(if $(filter FF,$(2)),FAST,SLOW)_LIB_FILES 2>/dev/null | sed -n 's/^[A-Z_]*: //p')
 
 # A session's log keeps the tool's messages. Its result lines and errors are shown, and its status kept.
-session = $(2) > $(1) 2>&1; status=$$?; grep -E '^($(3)|Error|\[ERROR)' $(1); \
+session = $(2) > $(1) 2>&1; status=$$?; grep -E '^($(3)|[A-Za-z]*Error|\[ERROR)' $(1); \
 	[ $$status -eq 0 ] || echo "log: $(1)"; exit $$status
 
 $(MEASURE)/spef/%.spef: $(FLOW_BUILD)/results/asap7/%/base/6_final.odb scripts/extract_spef.tcl
@@ -68,17 +71,22 @@ port-skew:
 	exit $$status
 
 # slack after global route against extracted slack, SS, mode func
+# Each table is kept until its database changes, so the planted fault reuses them.
+ENDPOINT_SLACK = scripts/endpoint_slack.tcl scripts/timing_session.tcl
 define correlation_run
+$(MEASURE)/correlation/$(2)/grt.tsv: $$(call grt_odb,$(2)) flow/rc/layer_rc.tcl $$(ENDPOINT_SLACK)
+	mkdir -p $$(@D)
+	@$$(call session,$$(@:.tsv=.log),DESIGN=$(2) STAGE=grt ODB=$$< LIBS='$$(call libs,$(2),SS)' \
+		OUT=$$@ $$(OPENROAD) scripts/endpoint_slack.tcl,endpoint_slack)
+
+$(MEASURE)/correlation/$(2)/final.tsv: $$(call final_odb,$(2)) $$(call spef,$(2),SS) $$(ENDPOINT_SLACK)
+	mkdir -p $$(@D)
+	@$$(call session,$$(@:.tsv=.log),DESIGN=$(2) STAGE=final ODB=$$< LIBS='$$(call libs,$(2),SS)' \
+		SPEF=$$(call spef,$(2),SS) OUT=$$@ $$(OPENROAD) scripts/endpoint_slack.tcl,endpoint_slack)
+
 .PHONY: correlation-$(1)
-correlation-$(1):
-	$$(MAKE) --no-print-directory $$(call spef,$(2),SS)
-	mkdir -p $(MEASURE)/correlation/$(2)
-	@$$(call session,$(MEASURE)/correlation/$(2)/grt.log,DESIGN=$(2) STAGE=grt LIBS='$$(call libs,$(2),SS)' \
-		FLOW_HOME=$$(FLOW_HOME) OUT=$(MEASURE)/correlation/$(2)/grt.tsv $$(OPENROAD) scripts/endpoint_slack.tcl,endpoint_slack)
-	@$$(call session,$(MEASURE)/correlation/$(2)/final.log,DESIGN=$(2) STAGE=final LIBS='$$(call libs,$(2),SS)' \
-		SPEF=$$(call spef,$(2),SS) OUT=$(MEASURE)/correlation/$(2)/final.tsv $$(OPENROAD) scripts/endpoint_slack.tcl,endpoint_slack)
-	$$(PYTHON) scripts/correlation.py $(MEASURE)/correlation/$(2)/final.tsv $(MEASURE)/correlation/$(2)/grt.tsv \
-		--name "$(2) SS func" --out $(MEASURE)/correlation/$(2)/compared.tsv
+correlation-$(1): $(MEASURE)/correlation/$(2)/final.tsv $(MEASURE)/correlation/$(2)/grt.tsv
+	$$(PYTHON) scripts/correlation.py $$^ --name "$(2) SS func" --out $(MEASURE)/correlation/$(2)/compared.tsv
 endef
 $(eval $(call correlation_run,part,cobia_part))
 $(eval $(call correlation_run,top,cobia_prs))
@@ -90,25 +98,25 @@ correlation: correlation-part correlation-top
 .PHONY: slvt-share slvt-share-part slvt-share-top utilization channel-widths
 slvt-share: slvt-share-part slvt-share-top
 
-slvt-share-part:
-	$(ODB_PYTHON) scripts/slvt_share.py $(call final_odb,cobia_part)
-
-slvt-share-top:
-	$(ODB_PYTHON) scripts/slvt_share.py $(call final_odb,cobia_prs)
+slvt-share-part slvt-share-top:
+	mkdir -p $(MEASURE)/slvt_share
+	@$(call session,$(MEASURE)/slvt_share/$(@:slvt-share-%=%).log,$(ODB_PYTHON) scripts/slvt_share.py \
+		$(call final_odb,$(if $(filter slvt-share-part,$@),cobia_part,cobia_prs)),slvt_share)
 
 utilization:
-	$(ODB_PYTHON) scripts/utilization.py $(call final_odb,cobia_part)
+	mkdir -p $(MEASURE)
+	@$(call session,$(MEASURE)/utilization.log,$(ODB_PYTHON) scripts/utilization.py $(call final_odb,cobia_part),utilization)
 
 channel-widths:
-	$(ODB_PYTHON) scripts/channel_widths.py $(call final_odb,cobia_prs)
+	mkdir -p $(MEASURE)
+	@$(call session,$(MEASURE)/channel_widths.log,$(ODB_PYTHON) scripts/channel_widths.py $(call final_odb,cobia_prs),channel_widths)
 
 .PHONY: measure
 measure: flat-timing port-skew correlation slvt-share utilization channel-widths
 
 # each measurement fails on a planted fault
 # The flat timing runs mode func at SS with a 300 ps clock, and the port skew has the leaf clock buffer
-# of one input port register made ten times slower. The correlation compares the partition's tables
-# with 21 ps taken off every slack after global route.
+# of one input port register made ten times slower.
 define LATE_LEAF_SDC
 set ends [lmap timing_path [find_timing_paths -from [get_ports hdr_*] -path_delay max -group_path_count 100 -endpoint_path_count 1] { get_property $$timing_path endpoint }]
 foreach end $$ends {
@@ -148,20 +156,24 @@ port-skew-fails: $(BAD)/late_leaf.sdc
 		cat $(BAD)/port_skew.log; echo "port_skew passed a slow leaf buffer"; exit 1; fi
 	grep -E '^(planted|port_skew)' $(BAD)/port_skew.log
 	grep -q '^port_skew cobia_part SS port registers on clk: .*: FAIL' $(BAD)/port_skew.log
+	grep -q '^port_skew cobia_part SS port register insertion on clk against the mean of all registers.*: FAIL' $(BAD)/port_skew.log
 	@echo "port_skew fails as it should on $(BAD)/late_leaf.sdc"
 
-correlation-fails:
-	$(MAKE) --no-print-directory correlation-part || true
-	test -s $(MEASURE)/correlation/cobia_part/final.tsv && test -s $(MEASURE)/correlation/cobia_part/grt.tsv
+# Slacks 19.99 ps from the extracted ones must pass and 21 ps must fail, whatever the real tables give.
+correlation-fails: $(MEASURE)/correlation/cobia_part/final.tsv
 	mkdir -p $(BAD)
-	awk -F'\t' -v OFS='\t' 'NR > 1 { $$2 = sprintf("%.2f", $$2 - 21) } { print }' \
-		$(MEASURE)/correlation/cobia_part/grt.tsv > $(BAD)/grt_minus_21ps.tsv
-	if $(PYTHON) scripts/correlation.py $(MEASURE)/correlation/cobia_part/final.tsv $(BAD)/grt_minus_21ps.tsv \
-		--name "cobia_part SS func" > $(BAD)/correlation.log 2>&1; then \
+	for offset in 19.99 21; do \
+		awk -F'\t' -v OFS='\t' -v offset=$$offset 'NR > 1 { $$2 = sprintf("%.2f", $$2 + offset) } { print }' \
+			$< > $(BAD)/slack_plus_$${offset}ps.tsv || exit 1; \
+	done
+	$(PYTHON) scripts/correlation.py $< $(BAD)/slack_plus_19.99ps.tsv --name "cobia_part SS func, 19.99 ps apart" \
+		|| { echo "correlation failed slacks 19.99 ps apart"; exit 1; }
+	if $(PYTHON) scripts/correlation.py $< $(BAD)/slack_plus_21ps.tsv \
+		--name "cobia_part SS func, 21 ps apart" > $(BAD)/correlation.log 2>&1; then \
 		cat $(BAD)/correlation.log; echo "correlation passed slacks 21 ps apart"; exit 1; fi
 	cat $(BAD)/correlation.log
-	grep -q '^correlation cobia_part SS func .*: FAIL' $(BAD)/correlation.log
-	@echo "correlation fails as it should on $(BAD)/grt_minus_21ps.tsv"
+	grep -q '^correlation cobia_part SS func, 21 ps apart .*: FAIL' $(BAD)/correlation.log
+	@echo "correlation fails as it should on $(BAD)/slack_plus_21ps.tsv"
 
 # a bad database for one layout measurement: fault (1), level (2), script (3), expected line (4)
 define layout_fails

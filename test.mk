@@ -74,11 +74,11 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift/scan_shift.py --platform $(FLOW_HOME)/
 
 .PHONY: check-scan-shift-part check-scan-shift-part-fails check-scan-shift-top
 check-scan-shift-part:
-	$(SCAN_SHIFT) $(SCAN_PART) --top cobia_part --out $(SCAN_OUT)/part
+	$(SCAN_SHIFT) $(SCAN_PART) --top cobia_part --chains 8 --out $(SCAN_OUT)/part
 
 # the top instantiates the partition, so it reads the partition's netlist too
 check-scan-shift-top:
-	$(SCAN_SHIFT) $(SCAN_TOP) $(SCAN_PART) --top cobia_prs --out $(SCAN_OUT)/top --seconds 7200
+	$(SCAN_SHIFT) $(SCAN_TOP) $(SCAN_PART) --top cobia_prs --chains 17 --out $(SCAN_OUT)/top --seconds 7200
 
 # A cut link and two swapped links must stop the trace. A flop whose scan enable is tied off traces
 # like a good one, so only the simulation can catch it.
@@ -91,7 +91,7 @@ check-scan-shift-part-fails:
 		esac; \
 		$(PYTHON) scripts/scan_shift/break_netlist.py $(SCAN_PART) --top cobia_part --fault $$fault --chain 3 \
 			--out $(SCAN_OUT)/part-$$fault/cobia_part.v || exit 1; \
-		if $(SCAN_SHIFT) $(SCAN_OUT)/part-$$fault/cobia_part.v --top cobia_part --out $(SCAN_OUT)/part-$$fault \
+		if $(SCAN_SHIFT) $(SCAN_OUT)/part-$$fault/cobia_part.v --top cobia_part --chains 8 --out $(SCAN_OUT)/part-$$fault \
 			> $(SCAN_OUT)/part-$$fault.log 2>&1; then \
 			cat $(SCAN_OUT)/part-$$fault.log; echo "scan_shift passed a netlist with a $$fault fault"; exit 1; fi; \
 		grep -h -A1 "^SCAN_SHIFT FAIL" $(SCAN_OUT)/part-$$fault.log; grep -h "arrives" $(SCAN_OUT)/part-$$fault.log || true; \

@@ -45,11 +45,11 @@ if fault == "wide_spine":
     east = max(inst.getBBox().xMin() for inst in partitions)
     column = [inst for inst in partitions if inst.getBBox().xMin() == east]
     for inst in column:
-            status = inst.getPlacementStatus()
-            inst.setPlacementStatus("PLACED")
-            x, y = inst.getLocation()
-            inst.setLocation(x + int(0.576 * micron), y)
-            inst.setPlacementStatus(status)
+        status = inst.getPlacementStatus()
+        inst.setPlacementStatus("PLACED")
+        x, y = inst.getLocation()
+        inst.setLocation(x + int(0.576 * micron), y)
+        inst.setPlacementStatus(status)
     print(f"layout_fault: {len(column)} partitions of the east column moved east")
 
 os.makedirs(os.path.dirname(target) or ".", exist_ok=True)

@@ -151,6 +151,26 @@ foreach row $rows {
     dict set ends $clock $register $mid
 }
 set pass [spread "port registers" $ends]
+
+# The port budgets count from the mean arrival at every register, so the port registers are held to it too.
+dict for {clock registers} $ends {
+    set period [get_property [get_clocks $clock] period]
+    set bar [expr {max(0.05 * $period, 30.0)}]
+    set mean [mean_clock_arrival $clock]
+    if {$mean == 0.0} {
+        error "no mean arrival of $clock, so its tree is not propagated"
+    }
+    set off 0.0
+    dict for {register value} $registers {
+        if {abs($value - $mean) >= $off} {
+            set off [expr {abs($value - $mean)}]
+            set furthest $register
+        }
+    }
+    puts [format "port_skew %s %s port register insertion on %s against the mean of all registers, %.1f ps: furthest %.1f ps from it (%s), at most %.1f: %s" \
+        $design $corner $clock $mean $off $furthest $bar [verdict [expr {$off <= $bar}]]]
+    set pass [expr {$pass && $off <= $bar}]
+}
 puts "port_skew $design $corner registers listed in $out_dir/$corner.tsv"
 dict for {kind names} $left_out {
     puts "port_skew $design $corner [llength [lsort -unique $names]] ${kind}s at port paths are not counted above"
@@ -195,9 +215,20 @@ if {[llength $partitions]} {
         foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
             lappend crossings input [get_property $path endpoint] [get_property $path startpoint]
         }
+        # The path starts at the partition's clock pin, so its output pin is the first output on the way.
         foreach path [find_timing_paths -from [get_pins $instance/clk] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-            set launch [get_property [lindex [get_property $path points] 0] pin]
-            lappend crossings output $launch [get_property $path endpoint]
+            set boundary {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output" && [get_full_name [get_cells -of_objects $pin]] eq $instance} {
+                    set boundary $pin
+                    break
+                }
+            }
+            if {$boundary eq {}} {
+                error "a path from $instance/clk leaves through no output pin of $instance"
+            }
+            lappend crossings output $boundary [get_property $path endpoint]
         }
         foreach {direction boundary top_pin} $crossings {
             lassign [classify $top_pin] kind object

@@ -39,16 +39,43 @@ proc read_signoff_constraints {sdc} {
     set_propagated_clock [all_clocks]
 }
 
+# The tree builder's dummy loads (clkload*) drive no net, so their outputs have nothing to annotate and
+# are left out. Every other unannotated driver fails.
 proc check_annotation {} {
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
     if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
             || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         error "cannot read the parasitic annotation report: $text"
     }
-    if {$unannotated || $partial} {
-        error "parasitics missing on $unannotated drivers and incomplete on $partial"
+    set missing {}
+    set unconnected 0
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> part]} {
+            set section [expr {$part eq "" ? "missing" : "partial"}]
+            continue
+        }
+        set name [string trim $line]
+        if {$section ne "missing" || $name eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+            incr unconnected
+        } else {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing] + $unconnected != $unannotated} {
+        error "read [expr {[llength $missing] + $unconnected}] of the $unannotated unannotated drivers in the report"
+    }
+    if {$unconnected} {
+        puts "parasitics: $unconnected drivers without a net left out"
+    }
+    if {[llength $missing] || $partial} {
+        error "parasitics missing on [llength $missing] drivers (first [lindex $missing 0]) and incomplete on $partial"
     }
 }
 

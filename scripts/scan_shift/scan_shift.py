@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: scripts/scan_shift/scan_shift.py NETLIST... --top NAME --out DIR [--margin BITS] [--seed N]
+# usage: scripts/scan_shift/scan_shift.py NETLIST... --top NAME --out DIR [--chains N] [--margin BITS] [--seed N]
 # A NETLIST ending in .odb is written out as Verilog with openroad first.
 import argparse
 import os
@@ -499,6 +499,7 @@ def main():
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--chains", type=int, help="the number of chains that the specification gives")
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -540,6 +541,8 @@ def main():
                 print(f"scan_shift: chain {chain.number} traced, {chain.length} flops, {polarity}")
             else:
                 print(f"scan_shift: chain {chain.number} trace stops after {chain.length} flops")
+        if arguments.chains is not None and len(level.chains) != arguments.chains:
+            faults.append(f"{arguments.top}: {len(level.chains)} chains, not the {arguments.chains} of the specification")
         if faults:
             raise CheckFailed(f"{len(faults)} fault{'s' * (len(faults) > 1)} in the chains:\n  " + "\n  ".join(faults[:20]))
 
@@ -561,7 +564,9 @@ def main():
     if failed:
         print(f"SCAN_SHIFT FAIL: the pattern does not come through on chain{'s' * (len(failed) > 1)} {', '.join(failed)}")
         return 1
-    print(f"SCAN_SHIFT PASS: {len(level.chains)} chains of {arguments.top}, {sum(c.length for c in level.chains)} flops")
+    expected = "" if arguments.chains is None else f" (specification {arguments.chains})"
+    print(f"SCAN_SHIFT PASS: {len(level.chains)} chains of {arguments.top}{expected}, "
+          f"{sum(c.length for c in level.chains)} flops, every pattern bit through")
     return 0
 
 
