@@ -707,21 +707,46 @@ nearest the 24,000 cells of the estimate and is the value built.
 Partition and die size
 ----------------------
 
-Placed with ``EXTRACTORS`` at 4, a partition holds 12,085 um2 of cells and
-macros, of which 7,990 um2 are the 14 macros. At 53% this needs a core of
-about 22,800 um2, about 151 um square. The partition is 155.52 um square (90
-steps of 1.728 um) with a core of 153.36 um square, which the placed cells
-fill to 51%. Clock tree, hold and scan repair are expected to bring it to
-about 53%.
+The outline below is fixed at RTL freeze. It is derived from the routed
+partition, whose cells and macros fill 55.8% of the 153.36 um square core
+(23,519 um2), so 13,124 um2 with the clock tree, hold, scan and repair cells.
+At 53% this needs a core of 24,762 um2, 157.36 um square, and a partition of
+159.52 um with the 1.08 um core margin on each side. Partition sides are whole
+steps of 1.728 um (nine pitches of the 0.192 um grid), so the choice lies
+between 92 steps (158.976 um, 53.4%) and 93 steps (160.704 um, 52.2%). The
+nearer, 92 steps, is the frozen size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area
+   * - partition
+     - 158.976
+     - 158.976
+     - 25,273 um2
+   * - partition core
+     - 156.816
+     - 156.816
+     - 24,591 um2 (53.4% in cells and macros)
+   * - die
+     - 354.048
+     - 707.904
+     - 0.2506 mm2
 
 The die is two partitions and one channel wide, plus the west and east
 strips, and four partitions and three channels high, plus the north and south
 strips:
 
-- width: 2 x 155.52 + 11.904 + 2 x 12.096 = 347.136 um
-- height: 4 x 155.52 + 3 x 11.904 + 24.192 + 12.096 = 694.08 um
+- width: 2 x 158.976 + 11.904 + 2 x 12.096 = 354.048 um
+- height: 4 x 158.976 + 3 x 11.904 + 24.192 + 12.096 = 707.904 um
 
-The die is 0.241 mm2, in the ratio 1:2.
+The die keeps the ratio 1:2. The first full layout pass ran at the earlier
+size of 155.52 um (90 steps), a die of 347.136 x 694.08 um, which is what the
+floorplan section and the current flow configuration still give. The frozen
+outline takes effect at the next layout.
 
 Channel tracks
 --------------
@@ -732,3 +757,12 @@ M3, M5 and M7. A half-channel carries an input bus of 270 wires (256 data,
 valid, start, hit, tenant and root) or an output bus of 258, with the row's
 table bus branch and scan wires, about 350 wires or 46% of its tracks. The
 spine beside a jog carries about 370 wires, 48% of its tracks.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``0d5952a``, the last change to ``rtl/`` (the
+APB bridge ends its hold only on an echo of the current hold). The outline of
+the section Partition and die size is frozen with it. From then on an RTL
+change needs a reason from a report, a review finding or a failing test, and
+CI adds coverage to its sign-off run.
