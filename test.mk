@@ -16,8 +16,8 @@ test-cases:
 	diff -r build/cases tests/cases
 
 test-bench:
-	signoff run signoff/cobia_prs.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/test-prs -j $(SIGNOFF_CORES)
-	signoff run signoff/cobia_part.toml --only lock,design --out $(SIGNOFF_OUT)/test-part -j $(SIGNOFF_CORES)
+	signoff run signoff/cobia_prs.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/test-prs -j $(SIGNOFF_CORES)
+	signoff run signoff/cobia_part.toml --only lock,design,coverage --out $(SIGNOFF_OUT)/test-part -j $(SIGNOFF_CORES)
 
 # constraints and taps of the placed partition, and of the top's netlist synthesized on the placed
 # partition's views
