@@ -52,6 +52,22 @@ route-part: cts-part
 final-part: route-part
 	$(PART) finish
 
+# hold repair on the extracted routed partition, a flow variant of its own
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/cobia_part/eco
+ECO_HOLD_MARGIN ?= 12
+
+.PHONY: eco-part
+eco-part: final-part
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb flow/scripts/eco_hold.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(PART) run FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(PART_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold
+	cp $(PART_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(PART_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(PART) FLOW_VARIANT=eco do-6_report do-gds
+
 # views of the routed partition, one corner a session, from the constraints without driving cells; the
 # slow session writes the LEF last
 abstract-part: final-part

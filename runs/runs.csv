@@ -10,3 +10,7 @@ cts-part-1,1df7f0a,cobia_part,clock tree (stopped),-79.1,-1801,-49.6,not run,not
 cts-part-3,1df7f0a,cobia_part,clock tree,-79.2,-2350,6.5,not run,not run,,memory clock buffers at matched arrival; 8421 hold buffers; reset into a clock gate enable
 grt-part-4,43b99e0,cobia_part,global route (overflow),-9.3,-18,6.7,23,not run,,partition registers its reset; program memory halfway up; GRT-0116 (runs/routing.rst)
 route-part-5,cc3f0be,cobia_part,detailed route,1.1,0,8.0,0,not counted,,program memory at the south end; WNS and hold at global route with its 29 ps margin; 5_route.odb
+final-part-6,a87f4fa,cobia_part,GDS and whole sign-off run,15.3,0,-7.7,0,0,24187,fitted layer RC; hold at FF misses on 18 memory inputs; sign-off fails slack ir rtl (runs/first_pass.rst)
+cts-top-1,1d66c18,cobia_prs,clock tree,-359.6,-81168,not reached,not run,not run,,trunk rows 380 ps apart; chain link cloned without a tree (runs/first_pass.rst)
+cts-top-2,7084db0,cobia_prs,clock tree,-175.7,-3324,-190.9,not run,not run,,rows balanced; registers of a row spread 330 ps at FF
+grt-top-2,7084db0,cobia_prs,global route (stopped),not reached,not reached,not reached,not converged,not run,,three rounds of extra iterations with overflow

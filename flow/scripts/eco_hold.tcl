@@ -1,0 +1,76 @@
+# hold repair on the routed partition
+# The flow repairs hold on global-route parasitics; a few memory inputs then miss on the extracted ones at
+# the fast corner. This stage repairs them on the extracted parasitics, places the new buffers without
+# moving any other cell, and routes only the nets that changed.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(ECO_BASE)
+read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+
+# sign-off uncertainty
+set ::env(FLOW_STAGE) signoff
+source constraints/common.sdc
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+report_worst_slack -max
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+
+# new cells only are placed
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend new_insts $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 30 "eco: [llength $new_insts] new cells: [lrange [lmap inst $new_insts {$inst getName}] 0 9]"
+
+# the nets whose pins changed lose their wires and are routed again
+set touched {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 31 "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -9,54 +9,68 @@ extractors. Eight identical hardened partitions stand around the top level,
 16 tenants, and carries APB4 table accesses to the 112 SRAM macros. The design
 is built on ASAP7 with OpenROAD-flow-scripts at 1.0625 GHz (941 ps).
 
-![placed top level](runs/pictures/cobia_prs_placed_small.png)
+![routed partition](runs/pictures/cobia_part_routed.png)
 
-The placed top: eight partitions (blue, with their pins in red) in two
-columns and four rows, the strips and channels between them.
+The routed partition: the 14 SRAM macros (blue) in their columns, with the
+logic channels between them and the pins (red) on the west, east and north
+edges.
 
-Status: first full pass in progress, not signed off. The partition is routed
-to its detailed-route database at commit `cc3f0be` (runs/clock_tree.rst,
-runs/routing.rst); its finish stage, GDS, views and whole sign-off run, and the
-whole top from clock tree on, are not done yet. RTL freeze is not declared.
-`signoff/pending` lists every open item.
+Status: first full pass, not signed off. The RTL is frozen at `0d5952a`
+(specification, section RTL freeze), with the outline that 53% partition
+utilization gives. The partition is built to GDS and the sign-off command ran
+whole on it. The top reached its clock tree on views of the partition's
+global-route database, and its global route did not converge, so the top has
+no GDS and no sign-off run. `signoff/pending` lists every open item with its
+figure. The record of this pass is runs/first_pass.rst.
 
 ## Targets and results
 
-Figures are from the runs named here, at the commits given. The placement
-figures come from `make place-part abstract-part place-top` at `6d04a6e`
-(runs/placement.rst); the commits after it up to `19b11d3` change only checks,
-pictures and the added TT view of the partition, not the layout. Placement figures
-are at SS (0.63 V, 100 C) with 5% derates, 10% on the typical-only SRAM
-views, 28 ps uncertainty and the 95 ps placement margin, so they rest on the
-SRAMs' typical-only views and are estimates.
+The partition figures come from `make final-part` at `a87f4fa` (layout) and
+`signoff run signoff/cobia_part.toml` on its GDS, the top figures from
+`make route-top-grt` at `7084db0`. Sign-off timing is at SS and FF with
+extracted parasitics and 5% derates. Paths that touch the SRAMs rest on their
+typical-only views and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup at placement | within 5% of the period (-47 ps) | -11.7 ps WNS, -128 ps TNS | `make place-part`, `6d04a6e` |
-| top setup at placement | within 5% of the period (-47 ps) | -38.6 ps WNS, -55 ps TNS | `make place-top`, `6d04a6e` |
-| latency, first header beat to last vector beat | at most 48 cycles, identical | 48 max, 48 min | bench `workload` in `make test`, `19b11d3` |
-| throughput per port | at least 151.8 Mpps | 151.81 Mpps | bench `workload` in `make test`, `19b11d3` |
-| partition cells | about 24,000 (estimate) | 25,231 at synthesis with `EXTRACTORS` = 4 | runs/cell_count.rst, `c7240a8` |
-| SLVT share | at most 32% | 8.6% of the partition's cells at placement | `make place-part`, `6d04a6e` |
-| partition utilization | 53% | 51% at placement (cells and macros over the core) | `make place-part`, `6d04a6e` |
+| latency, first header beat to last vector beat | at most 48 cycles, identical | 48 max, 48 min | bench `workload` in the partition's sign-off run, RTL `0d5952a` |
+| throughput per port | at least 151.8 Mpps | 151.81 Mpps | bench `workload` in the partition's sign-off run, RTL `0d5952a` |
+| partition cells | about 24,000 (estimate) | 25,372 at synthesis with `EXTRACTORS` = 4; 35,517 routed | sign-off run; runs/first_pass.rst |
+| partition setup at sign-off | at least 0 | +15.3 ps | sign-off run on `make final-part`, `a87f4fa` |
+| partition hold at sign-off | at least 0 | -7.7 ps at FF, 18 memory inputs (miss) | same |
+| partition static drop | at most 0.5% a rail | 1.41% VDD, 1.36% VSS (miss) | same |
+| partition DRC, LVS, antennas | signoff | pass | same |
+| partition setup, clock tree | zero at the 57 ps margin | -7.6 ps (miss); hold +6.9 ps after 6,464 hold buffers | `make final-part`, `a87f4fa` |
+| partition setup, global route | zero at the 29 ps margin | +3.3 ps; no overflow | same |
+| SLVT share | at most 32% | 6.5% of the partition's cells | `make slvt-share-part`, `f55fb1e` |
+| partition utilization | 53% | 55.8% (the frozen outline gives 53.4%) | `make utilization`, `f55fb1e` |
+| port-register skew | 5% of the period (47 ps) from the mean | 49.7 ps at SS (miss), 42.4 ps at FF | `make port-skew-part-SS`, `f55fb1e` |
+| global-route against extracted slack | 90% of 1,000 endpoints within 20 ps | 72% (miss) | `make correlation-part`, `f55fb1e` |
+| scan shift | every chain | 8 of 8 partition chains (top not run) | `make check-scan-shift-part`, `f55fb1e` |
+| coverage | 90% of lines and branches | passes at both levels (3 of 3 items each) | `make test`, `485b216` |
+| mutants | 26 of 30 and 14 of 20 caught | 48 of 50 at the top; one survivor argued unreachable (tb/README.rst) | `make test`, `08d1a00` |
+| bridge hold rule | specification, APB crossing | 234 hold pulses, each seen by pclk (`make check-hold-rule`) | `08d1a00` |
+| no control output unknown after reset | four-state simulation | passes (`make check-reset-x`) | `0d5952a` |
 | channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
-| mutants | 26 of 30 and 14 of 20 caught | passed; the one survivor is equivalent (see tb/README.rst) | `make test`, `19b11d3` |
-| no control output unknown after reset | four-state simulation | passes (`make check-reset-x`) | `make test`, `43c9d4f` |
-| partition setup, clock tree | zero at the 57 ps margin | -0.4 ps WNS, -0.4 ps TNS; hold +6.3 ps after 5,568 hold buffers | `make cts-part`, `cc3f0be` |
-| partition setup, global route | zero at the 29 ps margin | +1.1 ps WNS; no overflow | `make route-part`, `cc3f0be` |
-| scan shift | every chain | passes on the placed partition and a placed top (`make check-scan-shift-part`) | `bb78968` |
-| crossings of the top | signoff crossings | passes on the placed top (8 of 8 items) | `1df7f0a` |
-| hold at sign-off, IR drop, DRC, LVS, correlation, flat timing | as the specification's limits | not run yet | |
+| top setup, clock tree | zero at the 57 ps margin | -175.7 ps; hold -190.9 ps (miss) | `make route-top-grt`, `7084db0` |
+| top global route | no overflow | did not converge (miss) | same |
+| top sign-off, flat timing, top measurements | as the specification's limits | not run: no top GDS | |
 
 ## What is open
 
-- The partition's finish stage, GDS and views; the top's clock tree, routing
-  and GDS on them; the whole sign-off run of both levels (`make signoff`).
-- The own measurement scripts (measure.mk) are written but not yet run on
-  final databases.
-- RTL freeze and the outline at 53% partition utilization; coverage in CI
-  from the freeze on (coverage measured this pass: 100% lines, 99.5% branches
-  at the top, 100% in the partition, before the reset change of `43b99e0`).
+- The top: its registers of one row are clocked up to 330 ps apart at FF, and
+  its global route does not converge. Both are diagnosed in
+  runs/first_pass.rst; the top's detailed route, GDS and whole sign-off run
+  follow their fixes.
+- The partition's hold at FF, to be repaired by the ECO stage `make
+  eco-part` (written and started, not finished in this pass), its static
+  drop over the west memory column, and one register of the RTL that the rtl
+  check cannot match.
+- The partition's port-register skew and slack correlation, and the stage
+  margins at placement and clock tree.
+- The frozen outline (158.976 um partitions) takes effect at the next layout.
+- Flat timing across the levels, and the top's own measurements and scan
+  shift, which need a finished top.
 
 ## Layout of the repository
 
@@ -86,5 +100,7 @@ Verilog, KLayout and Python 3.11 (pytest for the model's tests). Only a
     make place-part     # partition through placement
     make route-part     # partition through detailed routing
     make final-top      # partition to GDS, its views, then the top to GDS
+    make route-top-grt  # the top to detailed route on views of the partition's global route
+    make eco-part       # hold repair of the routed partition on extracted parasitics
     make signoff        # both levels rebuilt, the sign-off command and the own checks
     make pictures       # layout pictures of both routed levels
