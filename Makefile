@@ -53,8 +53,10 @@ final-part: route-part
 	$(PART) finish
 
 # hold repair on the extracted routed partition, a flow variant of its own
+# The margin is on the extracted parasitics: 12 ps took 859 buffers and 1,708 nets to reroute, 3 ps took
+# 47 buffers for the 45 endpoints under it.
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/cobia_part/eco
-ECO_HOLD_MARGIN ?= 12
+ECO_HOLD_MARGIN ?= 3
 
 .PHONY: eco-part
 eco-part: final-part

@@ -649,6 +649,16 @@ are clocked at the middle of the earliest and latest partition register that
 the slow view gives. The tree builder grows the trees below the register
 chains and the clock gates.
 
+A partition obstructs M2 to M6, so no horizontal top wire crosses one. During
+global placement each register of the east partition's input bus is held in
+the channel band below its row and each register of the west partition's
+output bus in the band above its row, so that each of their nets runs along a
+strip and the channel or along the channel and the spine. The global router
+takes M7 away over a macro whose layer below is blocked while M7 is the top of
+its range, so for the top's global route M8 joins the range behind an
+obstruction over the whole die, and the range returns to M7 before detailed
+routing.
+
 Inside the partition the tree builder grows the register tree and the clock
 gates' trees. The memories' clock pins are taken off the net before the tree
 is built. Each memory then gets a buffer of its own beside its pins, fed from

@@ -37,3 +37,9 @@ export TNS_END_PERCENT = 5
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The global router takes M7 away over the partitions while M7 is the top of its range (grt_pre_top.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+# scan flops, then the crossing registers held in their channels (floorplan_top.tcl)
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl

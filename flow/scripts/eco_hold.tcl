@@ -49,16 +49,50 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 30 "eco: [llength $new_insts] new cells: [lrange [lmap inst $new_insts {$inst getName}] 0 9]"
 
-# the nets whose pins changed lose their wires and are routed again
-set touched {}
-foreach inst $new_insts {
+# the nets whose pins changed lose their wires and are routed again, and so do the nets of the cells
+# beside a new cell, whose pins the new cell may shade (a first try stopped with DRT-1231, a pin without
+# an access point, on such a neighbour)
+proc ::signal_nets {inst} {
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
-      dict set touched [$net getName] $net
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set touched {}
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set new_boxes {}
+foreach inst $new_insts {
+  foreach net [::signal_nets $inst] {
+    dict set touched [$net getName] $net
+  }
+  set box [$inst getBBox]
+  lappend new_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $new_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      foreach net [::signal_nets $inst] {
+        if {![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+      break
     }
   }
 }
+utl::info FLW 36 "eco: $neighbours nets of cells beside the new cells routed again too"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -68,7 +102,28 @@ dict for {name net} $touched {
 utl::info FLW 31 "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# A pin that still has no access point stops the router (DRT-1231): its net loses its wire and the
+# route starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set iterm [$block findITerm [string map {\\ ""} $pin]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $pin]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: $message, and no net found for $pin"
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  utl::warn FLW 37 "eco: route attempt $attempt stopped at $pin; its net loses its wire and the route starts again"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,0 +1,17 @@
+# global route set-up of the top
+source $::env(FLOW_SCRIPTS)/grt_pre.tcl
+
+# the layer above the partitions
+# The global router blocks a macro's layer that has a blocked layer below it and the top routing layer
+# above it, so with M7 the top routing layer, it takes M7 away over the partitions, where the top needs
+# it for every vertical run. M8 joins the router's range for the top, behind an obstruction over the
+# whole die that leaves it no capacity, and grt_post.tcl restores the range and removes the obstruction
+# before detailed routing.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set above [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getUpperLayer]
+set above [$above getUpperLayer]
+odb::dbObstruction_create $block $above [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-[$above getName]
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-[$above getName]
+utl::info FLW 32 "global route: [$above getName] in range behind an obstruction over the die"
