@@ -57,6 +57,7 @@ final-part: route-part
 # 47 buffers for the 45 endpoints under it.
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/cobia_part/eco
 ECO_HOLD_MARGIN ?= 3
+ECO_NEIGHBOUR_REACH ?= 0
 
 .PHONY: eco-part
 eco-part: final-part
@@ -64,7 +65,7 @@ eco-part: final-part
 
 $(ECO_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb flow/scripts/eco_hold.tcl
 	mkdir -p $(ECO_RESULTS)
-	$(PART) run FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(PART_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(PART) run FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(PART_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEIGHBOUR_REACH=$(ECO_NEIGHBOUR_REACH) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold
 	cp $(PART_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(PART_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc

@@ -12,6 +12,7 @@ set micron [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set pin_master [$db findMaster [lindex $::env(CTS_BUF_LIST) end-3]]
 set chain_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set zone_master [$db findMaster [lindex $::env(CTS_BUF_LIST) end-2]]
 
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -60,10 +61,11 @@ foreach bound {min max} {
 set partition_insertion [expr {($insertion(min) + $insertion(max)) / 2}]
 
 # spine and row channels
-set first [lindex [dict get $rows 0] 0]
-set box [$first getBBox]
-set west_right [expr {[$box xMax] / double($micron)}]
-set east_left [expr {[[[lindex [dict get $rows 0] 1] getBBox] xMin] / double($micron)}]
+lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $rows 0]] west east
+set west_left [expr {[[$west getBBox] xMin] / double($micron)}]
+set west_right [expr {[[$west getBBox] xMax] / double($micron)}]
+set east_left [expr {[[$east getBBox] xMin] / double($micron)}]
+set east_right [expr {[[$east getBBox] xMax] / double($micron)}]
 set spine_x [expr {($west_right + $east_left) / 2}]
 set die_top [expr {[[$block getDieArea] yMax] / double($micron)}]
 
@@ -152,13 +154,77 @@ foreach row_net $row_nets row [lsearch -all $row_nets *] {
     lappend chain [new_buffer $chain_master clkbuf_chain_${row}_$link [expr {$spine_x - 3.0}] $chain_y $input $output]
     set input $output
   }
+  # local taps
+  # The tree builder's tree over a row's sinks, spread in thin strips and channels across the die,
+  # clocked them up to 330 ps apart. Each row's sinks are cut into clusters of at most the tap span
+  # along their strip or channel; each cluster gets a tap buffer at its centre, whose net the tree
+  # builder grows into a small local tree, and clock_top_post.tcl gives each tap a delay chain of its
+  # own that brings its registers to the row's target.
+  set clusters {}
   foreach iterm [dict get $groups $row] {
-    $iterm connect $group_net
+    set box [$iterm getBBox]
+    set x [expr {[$box xCenter] / double($micron)}]
+    set y [expr {[$box yCenter] / double($micron)}]
+    # the strips and the spine run north to south, the channels and the north and south strips east
+    # to west
+    set vertical [expr {$x < $west_left || $x > $east_right || ($x > $west_right && $x < $east_left)}]
+    set zone [expr {$vertical ? ($x < $west_left ? "west" : ($x > $east_right ? "east" : "spine")) : "band[expr {round($y / 20.0)}]"}]
+    set key [expr {$vertical ? "$zone [expr {int($y / $::env(TOP_TAP_SPAN))}]" : "$zone [expr {int($x / $::env(TOP_TAP_SPAN))}]"}]
+    # Clock gates get taps of their own: their registers see the clock a gate and a tree later than the
+    # registers beside them, so a tap that mixed both would balance neither.
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      append key " gate"
+    }
+    dict lappend clusters $key $iterm
   }
-  lappend tree_nets [$group_net getName]
-  dict set chain_rows $row [list $chain $group_net]
+  # a zone buffer for each strip, spine part or band of the row drives the zone's taps, since the tree
+  # builder grows no tree on a net whose loads are buffers
+  set zone_nets {}
+  foreach key [dict keys $clusters] {
+    set zone [lindex $key 0]
+    if {![dict exists $zone_nets $zone]} {
+      set sx 0.0
+      set sy 0.0
+      set n 0
+      dict for {other iterms} $clusters {
+        if {[lindex $other 0] ne $zone} {
+          continue
+        }
+        foreach iterm $iterms {
+          set box [$iterm getBBox]
+          set sx [expr {$sx + [$box xCenter] / double($micron)}]
+          set sy [expr {$sy + [$box yCenter] / double($micron)}]
+          incr n
+        }
+      }
+      set zone_net [new_clock_net clk_zone_${row}_$zone]
+      new_buffer $zone_master clkbuf_zone_${row}_$zone [expr {$sx / $n}] [expr {$sy / $n}] $group_net $zone_net
+      dict set zone_nets $zone $zone_net
+    }
+  }
+  set taps {}
+  set index 0
+  dict for {key iterms} $clusters {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set sx [expr {$sx + [$box xCenter] / double($micron) / [llength $iterms]}]
+      set sy [expr {$sy + [$box yCenter] / double($micron) / [llength $iterms]}]
+    }
+    set tap_net [new_clock_net clk_tap_${row}_$index]
+    set tap [new_buffer $chain_master clkbuf_tap_${row}_$index $sx $sy [dict get $zone_nets [lindex $key 0]] $tap_net]
+    foreach iterm $iterms {
+      $iterm connect $tap_net
+    }
+    lappend tree_nets [$tap_net getName]
+    lappend taps [list $tap $tap_net]
+    incr index
+  }
+  dict set chain_rows $row [list $chain $group_net $taps]
 }
-utl::info FLW 23 [format "top clock: partition insertion %.0f ps, %d chain buffers a row" $partition_insertion $links]
+utl::info FLW 23 [format "top clock: partition insertion %.0f ps, %d chain buffers a row, %s taps by row" $partition_insertion $links \
+  [lmap row [dict keys $chain_rows] {llength [lindex [dict get $chain_rows $row] 2]}]]
 
 # The tree builder clones the driver of a listed net whose sinks lie far apart, and the clone's net,
 # which is not listed, gets no tree. The last chain links and the clock gates are legalized and held
@@ -168,6 +234,9 @@ global held_clock_insts
 set held_clock_insts {}
 dict for {row entry} $chain_rows {
   lappend held_clock_insts [lindex [lindex $entry 0] end]
+  foreach tap [lindex $entry 2] {
+    lappend held_clock_insts [lindex $tap 0]
+  }
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -107,9 +107,10 @@ foreach pass {1 2} {
 # registers against their row's partitions
 foreach pass {1 2} {
   dict for {row offset} [register_offsets] {
-    lassign [dict get $chain_rows $row] chain group_net
+    lassign [dict get $chain_rows $row] chain group_net taps
     set change [expr {round($offset / $chain_delay_ps)}]
-    dict set chain_rows $row [list [change_chain $chain $group_net $change clkbuf_chain_${row}] $group_net]
+    set change [expr {max($change, 1 - [llength $chain])}]
+    dict set chain_rows $row [list [change_chain $chain $group_net $change clkbuf_chain_${row}] $group_net $taps]
     utl::info FLW 24 [format "pass %d, row %d: registers %.0f ps off the partitions' registers, chain changed by %d" \
       $pass $row $offset $change]
   }
@@ -119,4 +120,118 @@ foreach pass {1 2} {
 foreach row [dict keys $balance_rows] {
   utl::info FLW 25 [format "row %d: partition clock pins at %.0f ps, registers %.0f ps off the partitions' registers" \
     $row [pin_arrival $row] [dict get [register_offsets] $row]]
+}
+
+# taps against their row's target
+# Each register belongs to the tap whose chain its clock passes; the tap is found by walking up the
+# clock nets through buffers and clock gates to the zone net that feeds the taps. The row's register chain is
+# first shortened until its latest tap meets the target, then every other tap gains links until its
+# registers' mean arrival meets it too.
+proc tap_of {net} {
+  if {[dict exists $::tap_memo [$net getName]]} {
+    return [dict get $::tap_memo [$net getName]]
+  }
+  set found ""
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne ""} {
+    set input [input_iterm $driver]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input ne "" && $input ne "NULL" && [$input getNet] ne "NULL"} {
+      set up [$input getNet]
+      if {[string match clk_zone_* [$up getName]]} {
+        set found [$driver getName]
+      } else {
+        set found [tap_of $up]
+      }
+    }
+  }
+  dict set ::tap_memo [$net getName] $found
+  return $found
+}
+
+proc tap_means {} {
+  set ::tap_memo {}
+  set sums {}
+  set counts {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies cobia_part] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set tap [tap_of [$iterm getNet]]
+    if {$tap eq ""} {
+      continue
+    }
+    dict incr counts $tap
+    dict set sums $tap [expr {([dict exists $sums $tap] ? [dict get $sums $tap] : 0.0) + [dict get $corners slow] * 1e12}]
+  }
+  set means {}
+  dict for {tap sum} $sums {
+    dict set means $tap [expr {$sum / [dict get $counts $tap]}]
+  }
+  return $means
+}
+
+foreach pass {1 2} {
+  set means [tap_means]
+  dict for {row entry} $chain_rows {
+    lassign $entry chain group_net taps
+    set target [expr {[pin_arrival $row] + $partition_insertion}]
+    # a tap whose sinks are no registers of clk (a clock gate's only register elsewhere) has no mean
+    set latest [tcl::mathfunc::max {*}[lmap tap $taps {
+      expr {[dict exists $means [[lindex $tap 0] getName]] ? [dict get $means [[lindex $tap 0] getName]] : [continue]}
+    }]]
+    set change [expr {round(($target - $latest) / $chain_delay_ps)}]
+    set change [expr {max($change, 1 - [llength $chain])}]
+    dict set chain_rows $row [list [change_chain $chain $group_net $change clkbuf_chain_${row}] $group_net $taps]
+    utl::info FLW 29 [format "pass %d, row %d: latest tap %.0f ps against %.0f ps, chain changed by %d" $pass $row $latest $target $change]
+  }
+  settle
+  set means [tap_means]
+  dict for {row entry} $chain_rows {
+    lassign $entry chain group_net taps
+    set target [expr {[pin_arrival $row] + $partition_insertion}]
+    set new_taps {}
+    set added 0
+    foreach tap $taps {
+      lassign $tap first tap_net
+      set tap_chain [expr {[llength $tap] > 2 ? [lindex $tap 2] : [list $first]}]
+      set change 0
+      if {[dict exists $means [$first getName]]} {
+        set change [expr {max(0, round(($target - [dict get $means [$first getName]]) / $chain_delay_ps))}]
+      }
+      set tap_chain [change_chain $tap_chain $tap_net $change [$first getName]]
+      incr added $change
+      lappend new_taps [list $first $tap_net $tap_chain]
+    }
+    dict set chain_rows $row [list $chain $group_net $new_taps]
+    utl::info FLW 39 [format "pass %d, row %d: %d links added over %d taps" $pass $row $added [llength $taps]]
+  }
+  settle
+}
+set means [tap_means]
+dict for {row entry} $chain_rows {
+  set target [expr {[pin_arrival $row] + $partition_insertion}]
+  set offsets [lmap tap [lindex $entry 2] {
+    expr {[dict exists $means [[lindex $tap 0] getName]] ? [dict get $means [[lindex $tap 0] getName]] - $target : [continue]}
+  }]
+  utl::info FLW 40 [format "row %d: taps from %.0f to %.0f ps off the target" $row \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+foreach corner {slow fast} {
+  set low 1e9
+  set high -1e9
+  dict for {pin corners} [dict get [::clock_arrival::latencies cobia_part] clk] {
+    set arrival [expr {[dict get $corners $corner] * 1e12}]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  utl::info FLW 27 [format "%s: top registers from %.0f to %.0f ps" $corner $low $high]
 }

@@ -50,8 +50,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 30 "eco: [llength $new_insts] new cells: [lrange [lmap inst $new_insts {$inst getName}] 0 9]"
 
 # the nets whose pins changed lose their wires and are routed again, and so do the nets of the cells
-# beside a new cell, whose pins the new cell may shade (a first try stopped with DRT-1231, a pin without
-# an access point, on such a neighbour)
+# within ECO_NEIGHBOUR_REACH of a new cell, whose pins the new cell may shade. With 1 um that was 1,654
+# more nets, and the route stopped on the same pin as without them (DRT-1231), so the reach is 0 and the
+# route retries on that error instead.
 proc ::signal_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -63,7 +64,7 @@ proc ::signal_nets {inst} {
   return $nets
 }
 set touched {}
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set reach [expr {round($::env(ECO_NEIGHBOUR_REACH) * [$block getDbUnitsPerMicron])}]
 set new_boxes {}
 foreach inst $new_insts {
   foreach net [::signal_nets $inst] {
@@ -81,7 +82,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach area $new_boxes {
     lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+    if {$reach > 0 && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
       foreach net [::signal_nets $inst] {
         if {![dict exists $touched [$net getName]]} {
           dict set touched [$net getName] $net
@@ -108,9 +109,22 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  # The error carries only its code; the pin is in the log that the flow's run target writes.
+  set text $message
+  set log ""
+  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  }
+  if {$log ne "" && [file exists $log]} {
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 3 || ![llength $pins]} {
     error $message
   }
+  set pin [lindex $pins end]
   set iterm [$block findITerm [string map {\\ ""} $pin]]
   if {$iterm eq "NULL"} {
     set iterm [$block findITerm $pin]
