@@ -14,3 +14,8 @@ final-part-6,a87f4fa,cobia_part,GDS and whole sign-off run,15.3,0,-7.7,0,0,24187
 cts-top-1,1d66c18,cobia_prs,clock tree,-359.6,-81168,not reached,not run,not run,,trunk rows 380 ps apart; chain link cloned without a tree (runs/first_pass.rst)
 cts-top-2,7084db0,cobia_prs,clock tree,-175.7,-3324,-190.9,not run,not run,,rows balanced; registers of a row spread 330 ps at FF
 grt-top-2,7084db0,cobia_prs,global route (stopped),not reached,not reached,not reached,not converged,not run,,three rounds of extra iterations with overflow
+cts-top-3,withdrawn (not committed),cobia_prs,clock tree (stopped),not reached,not reached,not reached,not run,not run,,one register tree for the whole top; registers 690 to 1053 ps at SS; hold repair stopped at RSZ-0060 after 20199 buffers (runs/top_route.rst)
+cts-top-4,b56fcc2,cobia_prs,clock tree,-311.1,,-86.3,not run,not run,,crossing registers in their channel bands; row trees; 17951 hold buffers (runs/top_route.rst)
+grt-top-4,b56fcc2,cobia_prs,global route (stopped),not reached,not reached,not reached,63758 to 81754 over 25 iterations,not run,,M8 in the router's range behind an obstruction; centre of the die short of tracks (runs/top_route.rst)
+cts-top-8,d4c7871 less the clock-gate taps,cobia_prs,clock tree,-362.3,,-26.6,not run,not run,,local taps of 40 um under each row chain; registers 747 to 1237 ps at SS; 13426 hold buffers (runs/top_route.rst)
+cts-top-9,d4c7871,cobia_prs,clock tree,-359.8,,-2.5,not run,not run,,clock gates on taps of their own; registers 747 to 1204 ps at SS; 15817 hold buffers (runs/top_route.rst)

@@ -18,18 +18,18 @@ edges.
 Status: first full pass, not signed off. The RTL is frozen at `0d5952a`
 (specification, section RTL freeze), with the outline that 53% partition
 utilization gives. The partition is built to GDS and the sign-off command ran
-whole on it. The top reached its clock tree on views of the partition's
-global-route database, and its global route did not converge, so the top has
-no GDS and no sign-off run. `signoff/pending` lists every open item with its
-figure. The record of this pass is runs/first_pass.rst.
+whole on it. The top reaches its clock tree, and its global route does not
+converge, so the top has no GDS and no sign-off run. `signoff/pending` lists
+every open item with its figure. The records of the passes are
+runs/first_pass.rst and runs/top_route.rst.
 
 ## Targets and results
 
 The partition figures come from `make final-part` at `a87f4fa` (layout) and
 `signoff run signoff/cobia_part.toml` on its GDS, the top figures from
-`make route-top-grt` at `7084db0`. Sign-off timing is at SS and FF with
-extracted parasitics and 5% derates. Paths that touch the SRAMs rest on their
-typical-only views and are estimates.
+`make route-top` at `b56fcc2` on the routed partition's views. Sign-off
+timing is at SS and FF with extracted parasitics and 5% derates. Paths that
+touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -52,20 +52,32 @@ typical-only views and are estimates.
 | bridge hold rule | specification, APB crossing | 234 hold pulses, each seen by pclk (`make check-hold-rule`) | `08d1a00` |
 | no control output unknown after reset | four-state simulation | passes (`make check-reset-x`) | `0d5952a` |
 | channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
-| top setup, clock tree | zero at the 57 ps margin | -175.7 ps; hold -190.9 ps (miss) | `make route-top-grt`, `7084db0` |
-| top global route | no overflow | did not converge (miss) | same |
+| top setup, clock tree | zero at the 57 ps margin | -359.8 ps; hold -2.5 ps after 15,817 hold buffers (miss) | `make cts-top`, `d4c7871` (runs/top_route.rst) |
+| top global route | no overflow | did not converge: 63,758 to 81,754 over 25 iterations (miss) | `make route-top`, `b56fcc2` |
 | top sign-off, flat timing, top measurements | as the specification's limits | not run: no top GDS | |
 
 ## What is open
 
-- The top: its registers of one row are clocked up to 330 ps apart at FF, and
-  its global route does not converge. Both are diagnosed in
-  runs/first_pass.rst; the top's detailed route, GDS and whole sign-off run
-  follow their fixes.
-- The partition's hold at FF, to be repaired by the ECO stage `make
-  eco-part` (written and started, not finished in this pass), its static
-  drop over the west memory column, and one register of the RTL that the rtl
-  check cannot match.
+- The top's global route. The router took M7 away over the partitions; that
+  is fixed, and the crossing registers now sit in their channel bands, but
+  the centre of the die, where the spine meets the centre channel, is short
+  of tracks, and 362 nets still have no channel inside their box
+  (runs/top_route.rst). A partition that leaves M6 to the top, or top logic
+  held in the strips, are the next candidates.
+- The top's clock tree. The tree builder's trees over the thin strips and
+  channels clocked one row's registers up to 330 ps apart at FF. The flow now
+  cuts each row's registers into local taps of at most 40 um, each with a
+  delay chain of its own, and clock gates get taps of their own: the taps'
+  means meet their targets, but registers still span 747 to 1,204 ps at SS
+  inside the taps' own trees, and hold repair adds about 16,000 buffers (in
+  an earlier run 11,432 of 17,951 stood in the west strip, by the input
+  registers) (runs/top_route.rst).
+- The partition's hold at FF: the ECO stage `make eco-part` (3 ps margin, 47
+  buffers) stopped twice in its detailed route on a pin without an access
+  point (DRT-1231); it now retries on that pin, and that run was still going
+  when this was written, so its result, GDS and a second sign-off run are not
+  done. Also open: the partition's static drop over the west memory column,
+  and one register of the RTL that the rtl check cannot match.
 - The partition's port-register skew and slack correlation, and the stage
   margins at placement and clock tree.
 - The frozen outline (158.976 um partitions) takes effect at the next layout.
