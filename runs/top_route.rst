@@ -252,3 +252,35 @@ pin from the run's log, destroys that net's wires and routes again, at most
 three times, and rerouting the neighbours is off (``ECO_NEIGHBOUR_REACH`` =
 0). That run was started at the end of this pass; its result is not part of
 this record.
+
+Global route with the taps
+==========================
+
+``make route-top`` on the clock tree of ``cts-top-9`` (commit ``d4c7871``,
+6 threads): the congestion report after 5 iterations sums to 58,386 (66,071
+in ``grt-top-4``), 30,750 of it horizontal over the partitions and 20,500
+vertical on M7 over the west partitions.
+
+Not run or not checked
+======================
+
+- The waypoint buffers' effect on the global route (the probe that added
+  them was stopped before its result).
+- The top from detailed route on, its GDS and sign-off run, flat timing, the
+  top's own measurements and its scan shift.
+- The partition ECO's route with the retry on DRT-1231, its GDS, views and a
+  second sign-off run of the partition.
+
+Next
+====
+
+- Give the top horizontal tracks over the partitions: a partition that
+  routes its signals on M2 to M5 and keeps M6 for its straps, with an
+  abstract that leaves M6 open between them, would let the top cross a row
+  on M6 as it now crosses on M7.
+- Hold the top's own logic where the specification puts it (tenant table and
+  match in the west strip) instead of letting it spread over every channel,
+  which fills the centre and the vertical tracks over the west partitions.
+- Read the spread inside the local taps' trees tap by tap, and the input
+  ports' hold budget against the registers' late clock, before more hold
+  buffers go into the west strip.
