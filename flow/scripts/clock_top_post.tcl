@@ -124,7 +124,8 @@ foreach row [dict keys $balance_rows] {
 
 # taps against their row's target
 # Each register belongs to the tap whose chain its clock passes; the tap is found by walking up the
-# clock nets through buffers and clock gates to the zone net that feeds the taps. The row's register chain is
+# clock nets through buffers and clock gates to the tap buffer itself (not to the zone net: the tree
+# builder's long-wire buffers may stand between a zone buffer and its taps). The row's register chain is
 # first shortened until its latest tap meets the target, then every other tap gains links until its
 # registers' mean arrival meets it too.
 proc tap_of {net} {
@@ -143,17 +144,21 @@ proc tap_of {net} {
     if {[string match ICG* [[$driver getMaster] getName]]} {
       set input [$driver findITerm CLK]
     }
-    if {$input ne "" && $input ne "NULL" && [$input getNet] ne "NULL"} {
-      set up [$input getNet]
-      if {[string match clk_zone_* [$up getName]]} {
-        set found [$driver getName]
-      } else {
-        set found [tap_of $up]
-      }
+    if {[dict exists $::tap_names [$driver getName]]} {
+      set found [$driver getName]
+    } elseif {$input ne "" && $input ne "NULL" && [$input getNet] ne "NULL"} {
+      set found [tap_of [$input getNet]]
     }
   }
   dict set ::tap_memo [$net getName] $found
   return $found
+}
+
+set ::tap_names {}
+dict for {row entry} $chain_rows {
+  foreach tap [lindex $entry 2] {
+    dict set ::tap_names [[lindex $tap 0] getName] 1
+  }
 }
 
 proc tap_means {} {
@@ -222,8 +227,8 @@ dict for {row entry} $chain_rows {
   set offsets [lmap tap [lindex $entry 2] {
     expr {[dict exists $means [[lindex $tap 0] getName]] ? [dict get $means [[lindex $tap 0] getName]] - $target : [continue]}
   }]
-  utl::info FLW 40 [format "row %d: taps from %.0f to %.0f ps off the target" $row \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  utl::info FLW 40 [format "row %d: %d of %d taps from %.0f to %.0f ps off the target" $row [llength $offsets] \
+    [llength [lindex $entry 2]] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 foreach corner {slow fast} {
   set low 1e9
