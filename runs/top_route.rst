@@ -253,6 +253,28 @@ three times, and rerouting the neighbours is off (``ECO_NEIGHBOUR_REACH`` =
 0). That run was started at the end of this pass; its result is not part of
 this record.
 
+A register several hundred picoseconds early (``u_port_out.phv_data[1041]``,
+763 ps against a target of 1,006 ps) showed why: its tap was fed through a
+long-wire buffer that the tree builder had put after the zone buffer, and the
+walk that finds a register's tap stopped at the zone net, so the register was
+counted under the long-wire buffer and its tap was never balanced. The walk
+now stops at the tap buffer itself (``cts-top-10``, commit ``e410a86``):
+
+.. code-block:: text
+
+   [INFO FLW-0040] row 0: 25 of 25 taps from -11 to 12 ps off the target
+   [INFO FLW-0040] row 1: 29 of 29 taps from -4 to 58 ps off the target
+   [INFO FLW-0040] row 2: 30 of 30 taps from -8 to 73 ps off the target
+   [INFO FLW-0040] row 3: 24 of 24 taps from -8 to 15 ps off the target
+   [INFO FLW-0027] slow: top registers from 902 to 1204 ps
+   [INFO FLW-0027] fast: top registers from 547 to 723 ps
+   [INFO RSZ-0032] Inserted 14594 hold buffers.
+   worst slack max -298.74
+   worst slack min -13.33
+
+The late taps of rows 1 and 2 are taps that the row's chain, already at its
+shortest, cannot bring forward.
+
 Global route with the taps
 ==========================
 

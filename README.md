@@ -52,7 +52,7 @@ touch the SRAMs rest on their typical-only views and are estimates.
 | bridge hold rule | specification, APB crossing | 234 hold pulses, each seen by pclk (`make check-hold-rule`) | `08d1a00` |
 | no control output unknown after reset | four-state simulation | passes (`make check-reset-x`) | `0d5952a` |
 | channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
-| top setup, clock tree | zero at the 57 ps margin | -359.8 ps; hold -2.5 ps after 15,817 hold buffers (miss) | `make cts-top`, `d4c7871` (runs/top_route.rst) |
+| top setup, clock tree | zero at the 57 ps margin | -298.7 ps; hold -13.3 ps after 14,594 hold buffers (miss) | `make cts-top`, `e410a86` (runs/top_route.rst) |
 | top global route | no overflow | did not converge: 63,758 to 81,754 over 25 iterations (miss) | `make route-top`, `b56fcc2` |
 | top sign-off, flat timing, top measurements | as the specification's limits | not run: no top GDS | |
 
@@ -68,10 +68,10 @@ touch the SRAMs rest on their typical-only views and are estimates.
   channels clocked one row's registers up to 330 ps apart at FF. The flow now
   cuts each row's registers into local taps of at most 40 um, each with a
   delay chain of its own, and clock gates get taps of their own: the taps'
-  means meet their targets, but registers still span 747 to 1,204 ps at SS
-  inside the taps' own trees, and hold repair adds about 16,000 buffers (in
-  an earlier run 11,432 of 17,951 stood in the west strip, by the input
-  registers) (runs/top_route.rst).
+  means meet their targets within -11 to +73 ps, the registers span 902 to
+  1,204 ps at SS, and hold repair still adds 14,594 buffers (in an earlier
+  run 11,432 of 17,951 stood in the west strip, by the input registers)
+  (runs/top_route.rst).
 - The partition's hold at FF: the ECO stage `make eco-part` (3 ps margin, 47
   buffers) stopped twice in its detailed route on a pin without an access
   point (DRT-1231); it now retries on that pin, and that run was still going
