@@ -20,3 +20,4 @@ grt-top-4,b56fcc2,cobia_prs,global route (stopped),not reached,not reached,not r
 cts-top-8,d4c7871 less the clock-gate taps,cobia_prs,clock tree,-362.3,,-26.6,not run,not run,,local taps of 40 um under each row chain; registers 747 to 1237 ps at SS; 13426 hold buffers (runs/top_route.rst)
 cts-top-9,d4c7871,cobia_prs,clock tree,-359.8,,-2.5,not run,not run,,clock gates on taps of their own; registers 747 to 1204 ps at SS; 15817 hold buffers (runs/top_route.rst)
 cts-top-10,e410a86,cobia_prs,clock tree,-298.7,,-13.3,not run,not run,,all 108 taps balanced; registers 902 to 1204 ps at SS and 547 to 723 ps at FF; 14594 hold buffers (runs/top_route.rst)
+grt-top-10,e410a86,cobia_prs,global route (running at the end of the pass),not reached,not reached,not reached,37151 at 5 and 33877 at 10 iterations,not run,,balanced taps; horizontal overflow over the partitions is most of what is left (runs/top_route.rst)

@@ -283,6 +283,12 @@ Global route with the taps
 in ``grt-top-4``), 30,750 of it horizontal over the partitions and 20,500
 vertical on M7 over the west partitions.
 
+On the balanced taps (``cts-top-10``, commit ``e410a86``, 6 threads) the
+sums fell to 37,151 after 5 iterations and 33,877 after 10, with vertical
+overflow over the partitions down from 20,500 to 3,167 at iteration 5; the
+horizontal overflow over the partitions (27,164 at iteration 5) is most of
+what is left. That run was still going when this record was written.
+
 Not run or not checked
 ======================
 

@@ -53,7 +53,7 @@ touch the SRAMs rest on their typical-only views and are estimates.
 | no control output unknown after reset | four-state simulation | passes (`make check-reset-x`) | `0d5952a` |
 | channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
 | top setup, clock tree | zero at the 57 ps margin | -298.7 ps; hold -13.3 ps after 14,594 hold buffers (miss) | `make cts-top`, `e410a86` (runs/top_route.rst) |
-| top global route | no overflow | did not converge: 63,758 to 81,754 over 25 iterations (miss) | `make route-top`, `b56fcc2` |
+| top global route | no overflow | did not converge: 63,758 to 81,754 over 25 iterations (miss); 33,877 after 10 iterations on the balanced taps, run unfinished | `make route-top`, `b56fcc2`; `e410a86` |
 | top sign-off, flat timing, top measurements | as the specification's limits | not run: no top GDS | |
 
 ## What is open
