@@ -8,6 +8,8 @@ empty :=
 TECH_DIR = $(CURDIR)/$(FLOW_BUILD)/tech/$(subst $(empty) $(empty),_,$(strip $(VT)))
 VIEWS = $(CURDIR)/$(FLOW_BUILD)/views
 PART_RESULTS = $(FLOW_BUILD)/results/asap7/cobia_part/base
+# the finished partition: the routed partition after its hold ECO (eco-part)
+PART_FINAL = $(FLOW_BUILD)/results/asap7/cobia_part/eco
 TOP_RESULTS = $(FLOW_BUILD)/results/asap7/cobia_prs/base
 CHECKS = $(FLOW_BUILD)/checks
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -15,7 +17,7 @@ MACRO_LEFS = $(foreach m,fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeram7
 CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,$(VT),$(KIT_LEF)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
 .PHONY: all
-all: final-part abstract-part final-top check-floorplan check-floorplan-fails check-flow-faults pictures
+all: eco-part abstract-part final-top check-floorplan check-floorplan-fails check-flow-faults pictures
 
 # technology set-up
 # Each list of threshold flavours has its own set-up. The flow does not see a change of the list, so it
@@ -30,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(CURDIR)
 	NUM_CORES=$(NUM_CORES) TECH_DIR=$(TECH_DIR) ASAP7_USE_VT='$(VT)' DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)'
 PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_part/config.mk
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_prs/config.mk PARTITION_VIEWS=$(VIEWS) \
-	PARTITION_GDS=$(CURDIR)/$(PART_RESULTS)/6_final.gds
+	PARTITION_GDS=$(CURDIR)/$(PART_FINAL)/6_final.gds
 
 # partition
 .PHONY: synth-part place-gp-part place-part cts-part route-part final-part abstract-part timing-part
@@ -53,32 +55,35 @@ final-part: route-part
 	$(PART) finish
 
 # hold repair on the extracted routed partition, a flow variant of its own
-# The margin is on the extracted parasitics: 12 ps took 859 buffers and 1,708 nets to reroute, 3 ps took
-# 47 buffers for the 45 endpoints under it.
+# Cells on paths under the margin get a slower threshold flavour of the same layout, so no wire moves
+# (eco_vt.tcl). Buffers inserted on the routed database needed the router over the whole partition for
+# more than half an hour an iteration, and it had not converged after two (runs/top_route.rst).
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/cobia_part/eco
 ECO_HOLD_MARGIN ?= 3
-ECO_NEIGHBOUR_REACH ?= 0
+ECO_SETUP_KEEP ?= 30
+ECO_ROUNDS ?= 8
 
 .PHONY: eco-part
 eco-part: final-part
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb flow/scripts/eco_hold.tcl
+$(ECO_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb flow/scripts/eco_vt.tcl
 	mkdir -p $(ECO_RESULTS)
-	$(PART) run FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(PART_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEIGHBOUR_REACH=$(ECO_NEIGHBOUR_REACH) \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold
+	$(PART) run FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(PART_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) ECO_ROUNDS=$(ECO_ROUNDS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl \
+		RUN_LOG_NAME_STEM=eco_vt
 	cp $(PART_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(PART_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(PART) FLOW_VARIANT=eco do-6_report do-gds
 
 # views of the routed partition, one corner a session, from the constraints without driving cells; the
 # slow session writes the LEF last
-abstract-part: final-part
+abstract-part: eco-part
 	$(MAKE) --no-print-directory $(VIEWS)/cobia_part.lef
 
-$(VIEWS)/cobia_part.lef: $(PART_RESULTS)/6_final.odb flow/scripts/abstract.tcl constraints/cobia_part.sdc
+$(VIEWS)/cobia_part.lef: $(PART_FINAL)/6_final.gds flow/scripts/abstract.tcl constraints/cobia_part.sdc
 	for corner in fast typical slow; do \
-		$(PART) run CORNERS=$$corner FLOW_STAGE=abstract ABSTRACT_DIR=$(VIEWS) \
+		$(PART) run FLOW_VARIANT=eco CORNERS=$$corner FLOW_STAGE=abstract ABSTRACT_DIR=$(VIEWS) \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
@@ -106,7 +111,7 @@ synth-top-placed: abstract-part-placed
 # partition is still routed. Its finish stage then reads the routed partition's views (finish-top-views).
 GRT_VIEWS = $(CURDIR)/$(FLOW_BUILD)/views_grt
 TOP_GRT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/cobia_prs/config.mk PARTITION_VIEWS=$(GRT_VIEWS) \
-	PARTITION_GDS=$(CURDIR)/$(PART_RESULTS)/6_final.gds
+	PARTITION_GDS=$(CURDIR)/$(PART_FINAL)/6_final.gds
 
 .PHONY: abstract-part-grt route-top-grt finish-top-views
 abstract-part-grt: $(GRT_VIEWS)/cobia_part.lef
@@ -185,9 +190,9 @@ check-flow-faults: place-part
 .PHONY: pictures picture-part picture-top
 pictures: picture-part picture-top
 
-picture-part: final-part
+picture-part: eco-part
 	mkdir -p $(FLOW_BUILD)/pictures
-	PICTURE_ODB=$(PART_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/cobia_part.def \
+	PICTURE_ODB=$(PART_FINAL)/6_final.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/cobia_part.def \
 		openroad -no_init -exit flow/scripts/write_def.tcl
 	klayout -zz -rd layout_def=$(FLOW_BUILD)/pictures/cobia_part.def -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" \
 		-rd halo=1.08 -rd routing=1 -rd png=$(FLOW_BUILD)/pictures/cobia_part_routed.png -r flow/scripts/picture.py
@@ -207,7 +212,7 @@ SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-reset-x check-scan-shift-part check-scan-shift-top measure bump-sources layer-rc
 
 .PHONY: signoff
-signoff: final-part abstract-part final-top
+signoff: eco-part abstract-part final-top
 	status=0; \
 	signoff run signoff/cobia_part.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/cobia_prs.toml -j $(SIGNOFF_JOBS) || status=1; \

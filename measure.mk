@@ -14,10 +14,12 @@ ODB_PYTHON = openroad -threads 1 -python -exit
 # flow's netlist and an OpenRCX extraction of the routed database. The Liberty lists are the flow's, so
 # the top's includes the partition's view.
 level_out = $(if $(filter cobia_part,$(1)),$(PART_OUT),$(TOP_OUT))
-final_odb = $(FLOW_BUILD)/results/asap7/$(1)/base/6_final.odb
+# The partition's final database is its hold ECO's (eco-part), which keeps every wire of the routed one.
+final_dir = $(FLOW_BUILD)/results/asap7/$(1)/$(if $(filter cobia_part,$(1)),eco,base)
+final_odb = $(call final_dir,$(1))/6_final.odb
 grt_odb = $(FLOW_BUILD)/results/asap7/$(1)/base/5_1_grt.odb
 newer_than_odb = $(shell [ -f $(2) ] && [ $(2) -nt $(call final_odb,$(1)) ] && echo $(2))
-netlist = $(or $(call newer_than_odb,$(1),$(call level_out,$(1))/layout/final.v),$(FLOW_BUILD)/results/asap7/$(1)/base/6_final.v)
+netlist = $(or $(call newer_than_odb,$(1),$(call level_out,$(1))/layout/final.v),$(call final_dir,$(1))/6_final.v)
 spef = $(or $(call newer_than_odb,$(1),$(call level_out,$(1))/parasitics/$(2).spef),$(MEASURE)/spef/$(1).spef)
 flow = $(if $(filter cobia_part,$(1)),$(PART),$(TOP))
 libs = $(shell $(call flow,$(1)) print-$(if $(filter FF,$(2)),FAST,SLOW)_LIB_FILES 2>/dev/null | sed -n 's/^[A-Z_]*: //p')
@@ -26,9 +28,11 @@ libs = $(shell $(call flow,$(1)) print-$(if $(filter FF,$(2)),FAST,SLOW)_LIB_FIL
 session = $(2) > $(1) 2>&1; status=$$?; grep -E '^($(3)|[A-Za-z]*Error|\[ERROR)' $(1); \
 	[ $$status -eq 0 ] || echo "log: $(1)"; exit $$status
 
-$(MEASURE)/spef/%.spef: $(FLOW_BUILD)/results/asap7/%/base/6_final.odb scripts/extract_spef.tcl
+$(MEASURE)/spef/cobia_part.spef: $(call final_odb,cobia_part)
+$(MEASURE)/spef/cobia_prs.spef: $(call final_odb,cobia_prs)
+$(MEASURE)/spef/%.spef: scripts/extract_spef.tcl
 	mkdir -p $(@D)
-	@$(call session,$(@:.spef=.log),ODB=$< SPEF=$@ $(OPENROAD) scripts/extract_spef.tcl,extract_spef)
+	@$(call session,$(@:.spef=.log),ODB=$(call final_odb,$*) SPEF=$@ $(OPENROAD) scripts/extract_spef.tcl,extract_spef)
 
 # flat timing of the top with every partition's netlist and parasitics
 FLAT_REPORTS = $(MEASURE)/flat_timing

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/results/asap7/cobia_part/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cobia_part/base/6_final.odb"
-gds = "build/flow/results/asap7/cobia_part/base/6_final.gds"
+odb = "build/flow/results/asap7/cobia_part/eco/6_final.odb"
+gds = "build/flow/results/asap7/cobia_part/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -48,3 +48,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow's own odb script after placement"
+
+# Bit 0 of the field mask is 1 in every state that a clock of stage 2 can reach (the mask is 8'hFF
+# shifted right by at most 7), so synthesis replaces that register by the constant and the RTL's
+# register has no partner; index_low_q[0], which it masks, then differs only from a start state with the
+# bit at 0 (sign-off run of the first pass, rtl check, points.txt). What it feeds rests on the random runs.
+[[retimed]]
+registers = ["u_lookup.field_mask_q[0]"]
+reason = "synthesis replaces the register by its only reachable value, the constant 1"

@@ -43,7 +43,7 @@ output_ns = [0.0, 0.47]
 [[macro]]
 name = "cobia_part"
 lef = "build/flow/views/cobia_part.lef"
-gds = "build/flow/results/asap7/cobia_part/base/6_final.gds"
+gds = "build/flow/results/asap7/cobia_part/eco/6_final.gds"
 lib = { slow = "build/flow/views/cobia_part_slow.lib", typical = "build/flow/views/cobia_part_typical.lib", fast = "build/flow/views/cobia_part_fast.lib" }
 
 [[macro]]

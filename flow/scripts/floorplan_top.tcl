@@ -101,3 +101,60 @@ for {set row 0} {$row < 4} {incr row} {
   utl::info FLW 34 [format "row %d: %d input registers in the channel %.1f to %.1f um, %d output registers in %.1f to %.1f um" \
     $row $inputs $below_bottom $below_top $outputs $above_bottom $above_top]
 }
+
+# no cells in the spine beside the partitions
+# The spine carries the vertical runs of the crossing buses and the table bus between the channels. Cells
+# placed in it beside a partition, such as tenant table entries and their match gates, had their nets
+# run straight across the west partition to the west strip at the same height: in the global route of
+# e410a86, 718 of the 838 nets that crossed a partition horizontally, where no horizontal track is free,
+# joined the spine to a strip (runs/top_route.rst). The rows are cut out of the spine beside each row of
+# partitions; the spine inside the channels keeps its rows for the clock trunk and the table bus. A
+# placement blockage would serve as well, but the global placer counted the blockages' whole area into
+# each channel band's region and stopped (GPL-0301, utilization 597%).
+# The partitions are not placed yet, so the spine comes from the floorplan's strips and channel.
+set partition_width [expr {[[[ord::get_db] findMaster cobia_part] getWidth] / double($micron)}]
+set spine_left [expr {round(($::env(TOP_WEST_STRIP) + $partition_width) * $micron)}]
+set spine_right [expr {$spine_left + round($channel * $micron)}]
+set segments {}
+for {set row 0} {$row < 4} {incr row} {
+  set top [expr {$die_height - $::env(TOP_NORTH_STRIP) - $row * ($partition_height + $channel)}]
+  lappend segments [list [expr {round(($top - $partition_height) * $micron)}] [expr {round($top * $micron)}]]
+}
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set beside 0
+  foreach segment $segments {
+    lassign $segment bottom top
+    if {[$box yMax] > $bottom && [$box yMin] < $top} {
+      set beside 1
+    }
+  }
+  if {!$beside || [$box xMax] <= $spine_left || [$box xMin] >= $spine_right} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] x0 y0
+  set sites [$row getSiteCount]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  set left_sites [expr {max(0, ($spine_left - $x0) / $spacing)}]
+  set right_first [expr {($spine_right - $x0 + $spacing - 1) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x0 $y0 $orient $direction [expr {min($left_sites, $sites)}] $spacing
+  }
+  if {$right_first < $sites} {
+    odb::dbRow_create $block ${name}_east $site [expr {$x0 + $right_first * $spacing}] $y0 $orient $direction \
+      [expr {$sites - $right_first}] $spacing
+  }
+  incr cut
+}
+if {$cut == 0} {
+  error "floorplan_top: no row crosses the spine beside the partitions"
+}
+utl::info FLW 41 [format "spine: %d rows cut from %.3f to %.3f um beside the partition rows" \
+  $cut [expr {$spine_left / double($micron)}] [expr {$spine_right / double($micron)}]]

@@ -274,18 +274,52 @@ if {$::env(DESIGN_NAME) eq "cobia_part"} {
   # Chain c of 0 to 7 runs from its pin through chain c of u_part0, 2, 4 and 6 down the west column,
   # then back north through its share of the top's clk registers west of the middle, so that no
   # hop spans the die. Chains 8 to 15 do the same in the east column. Each share is every eighth
-  # register of its half in order of height.
+  # register of its half along a path from south to north that keeps every hop routable: a partition
+  # blocks M2 to M6, so a hop between two registers beside the same partition row, one in the strip and
+  # one in the spine, would have to cross the partition where no horizontal track is free
+  # (runs/top_route.rst). The path takes each channel band in turn (the south strip, the channels, the
+  # north strip), from its strip end outwards, and between two bands the registers beside the partition
+  # row in order of height.
   set middle [expr {[[$block getDieArea] xMax] / 2.0 / $micron}]
-  set west {}
-  set east {}
-  foreach entry [lsort -real -index 2 [lmap flop $clocked {list $flop {*}[location $flop]}]] {
-    lassign $entry flop x y
-    if {$x < $middle} {
-      lappend west $flop
-    } else {
-      lappend east $flop
+  set row_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict set row_spans [expr {[$box yMin] / double($micron)}] [expr {[$box yMax] / double($micron)}]
     }
   }
+  set row_spans [lsort -real -stride 2 -index 0 $row_spans]
+  set die_right [expr {[[$block getDieArea] xMax] / double($micron)}]
+  set west {}
+  set east {}
+  set beside 0
+  foreach flop $clocked {
+    lassign [location $flop] x y
+    set level [expr {[dict size $row_spans] * 2}]
+    set index 0
+    dict for {bottom top} $row_spans {
+      if {$y < $bottom} {
+        set level [expr {2 * $index}]
+        break
+      } elseif {$y <= $top} {
+        set level [expr {2 * $index + 1}]
+        break
+      }
+      incr index
+    }
+    set along [expr {$level % 2 ? $y : ($x < $middle ? $x : $die_right - $x)}]
+    if {$level % 2} {
+      incr beside
+    }
+    if {$x < $middle} {
+      lappend west [list $flop $level $along]
+    } else {
+      lappend east [list $flop $level $along]
+    }
+  }
+  set west [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $west]] {lindex $entry 0}]
+  set east [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $east]] {lindex $entry 0}]
+  puts "Scan stitch: [expr {[llength $clocked] - $beside}] top clk flops in channel bands, $beside beside partition rows"
   for {set chain 0} {$chain < 16} {incr chain} {
     set column [expr {$chain / 8}]
     set lane [expr {$chain % 8}]
