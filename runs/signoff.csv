@@ -7,7 +7,7 @@ cobia_part,core_area_um2,23519.3
 cobia_part,die_area_um2,24186.5
 cobia_part,excepted_endpoints,0
 cobia_part,exceptions,1
-cobia_part,hold_slack_ns,-0.007706
+cobia_part,hold_slack_ns,0.000051
 cobia_part,period_ns,0.941
 cobia_part,power_mw,111.84
 cobia_part,setup_slack_ns,0.015305

@@ -40,8 +40,18 @@ export MAX_ROUTING_LAYER = M7
 # The global router takes M7 away over the partitions while M7 is the top of its range (grt_pre_top.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+# The top's global route has not converged in any run so far (runs/top_route.rst). It stops after 15
+# extra iterations and keeps its routes, so that the stage's repair, detailed route, GDS and sign-off
+# run show every remaining miss; its overflow stays an open item.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Detailed routing of that unconverged global route is bounded too, so that the GDS and the sign-off run
+# come within a working session; violations it leaves are listed.
+export DETAILED_ROUTE_END_ITERATION = 20
 # scan flops, then the crossing registers held in their channels (floorplan_top.tcl)
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl
+# the spine beside the partitions is closed to the global placer only (spine_rows.tcl)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spine_rows_hide.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place_top.tcl
 # clock: the span of a local tap of the top register tree along its strip or channel (clock_top.tcl)
 export TOP_TAP_SPAN = 40
