@@ -657,7 +657,16 @@ strip and the channel or along the channel and the spine. The global router
 takes M7 away over a macro whose layer below is blocked while M7 is the top of
 its range, so for the top's global route M8 joins the range behind an
 obstruction over the whole die, and the range returns to M7 before detailed
-routing.
+routing. The global placer sees no rows in the spine beside the partitions, so
+that no cell is placed where its nets would have to cross a partition to reach
+a strip at the same height; the rows come back before legalization, for the
+buffers beside the partitions' pins. The top's scan chains take their
+registers channel band by channel band and, between two bands, along the
+strip, so that no scan hop crosses a partition horizontally.
+
+The routed partition's hold at the fast corner is repaired on its extracted
+parasitics by giving cells on the failing paths the next slower threshold
+flavour of the same layout, so that no wire moves.
 
 Inside the partition the tree builder grows the register tree and the clock
 gates' trees. The memories' clock pins are taken off the net before the tree

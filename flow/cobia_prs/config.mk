@@ -44,9 +44,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 # extra iterations and keeps its routes, so that the stage's repair, detailed route, GDS and sign-off
 # run show every remaining miss; its overflow stays an open item.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Detailed routing of that unconverged global route is bounded too, so that the GDS and the sign-off run
-# come within a working session; violations it leaves are listed.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing of that unconverged global route is bounded to 10 iterations too, so that the GDS and
+# the sign-off run come within a working session; violations it leaves are listed.
+export DETAILED_ROUTE_END_ITERATION = 10
 # scan flops, then the crossing registers held in their channels (floorplan_top.tcl)
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl
