@@ -50,8 +50,8 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # scan flops, then the crossing registers held in their channels (floorplan_top.tcl)
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl
-# the spine beside the partitions is closed to the global placer only (spine_rows.tcl)
+# the spine beside the partitions is closed to placement and legalization; cts_pre.tcl opens it for the
+# clock tree and repair (spine_rows.tcl)
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spine_rows_hide.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place_top.tcl
 # clock: the span of a local tap of the top register tree along its strip or channel (clock_top.tcl)
 export TOP_TAP_SPAN = 40

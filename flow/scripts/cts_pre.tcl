@@ -22,5 +22,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 20 "[llength $memory_clock_pins] memory clock pins taken off the tree."
 
 if {$::env(DESIGN_NAME) eq "cobia_prs"} {
+  # the spine's rows beside the partitions, closed since global placement (spine_rows.tcl)
+  set ::env(SPINE_ROWS) restore
+  source $::env(FLOW_SCRIPTS)/spine_rows.tcl
   source $::env(FLOW_SCRIPTS)/clock_top.tcl
 }

@@ -15,3 +15,17 @@ odb::dbObstruction_create $block $above [$die xMin] [$die yMin] [$die xMax] [$di
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-[$above getName]
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-[$above getName]
 utl::info FLW 32 "global route: [$above getName] in range behind an obstruction over the die"
+
+# clock nets without their non-default rule
+# With overflow left, the global router takes the non-default rule off a few clock nets in the congested
+# gcells and starts its extra iterations again, round after round (three rounds of 15 iterations, 12
+# minutes each, in the run of 7138814). The rule, double spacing on the tree's root nets, goes from every
+# net before the global route instead.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 46 "global route: $ndr_nets nets lose their non-default rule"
