@@ -44,6 +44,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 # extra iterations and keeps its routes, so that the stage's repair, detailed route, GDS and sign-off
 # run show every remaining miss; its overflow stays an open item.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# With overflow left, the stage's repair after the global route ran single-threaded for over 20 minutes
+# and its incremental reroute for 24 more (runs/spine_route.rst); it is skipped until the route converges,
+# and the stage's timing stays that of the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing of that unconverged global route is bounded to 10 iterations too, so that the GDS and
 # the sign-off run come within a working session; violations it leaves are listed.
 export DETAILED_ROUTE_END_ITERATION = 10
