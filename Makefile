@@ -139,8 +139,14 @@ place-top: synth-top
 cts-top: place-top
 	$(TOP) cts
 
+# The top's global route is the project's own stage (grt_top.tcl) until it converges.
 route-top: cts-top
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP) route
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/grt_top.tcl flow/scripts/grt_pre_top.tcl \
+		flow/scripts/grt_post.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_top.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 final-top: route-top
 	$(TOP) finish

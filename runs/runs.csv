@@ -21,3 +21,8 @@ cts-top-8,d4c7871 less the clock-gate taps,cobia_prs,clock tree,-362.3,,-26.6,no
 cts-top-9,d4c7871,cobia_prs,clock tree,-359.8,,-2.5,not run,not run,,clock gates on taps of their own; registers 747 to 1204 ps at SS; 15817 hold buffers (runs/top_route.rst)
 cts-top-10,e410a86,cobia_prs,clock tree,-298.7,,-13.3,not run,not run,,all 108 taps balanced; registers 902 to 1204 ps at SS and 547 to 723 ps at FF; 14594 hold buffers (runs/top_route.rst)
 grt-top-10,e410a86,cobia_prs,global route (running at the end of the pass),not reached,not reached,not reached,37151 at 5 and 33877 at 10 iterations,not run,,balanced taps; horizontal overflow over the partitions is most of what is left (runs/top_route.rst)
+eco-part-vt,8f9cf40,cobia_part,hold ECO on the routed partition,+15.3,0,+1.68 (flow's timer),no overflow,not run,,55 cells to a slower threshold flavour; no wire moved (runs/spine_route.rst)
+signoff-part-2,8f9cf40,cobia_part,sign-off run,+15.3,0,+0.05,no overflow,pass,,25 checks pass; static drop 1.41% open (runs/spine_route.rst)
+grt-top-11,8f9cf40,cobia_prs,global route (stopped at 12 iterations),-253.9 (clock tree),-29127 (clock tree),-18.1 (clock tree),16730 at 5 and 21659 at 10 iterations,not run,,no rows in the spine from the floorplan on; placement -44.2; 15594 hold buffers (runs/spine_route.rst)
+grt-top-12,7138814,cobia_prs,global route (stopped in the stage's repair),-155.6 (clock tree),-20648 (clock tree),-29.7 (clock tree),15127 at 5 and 10650 at 10 iterations; 8518 in the router's final table,not run,,spine rows out for global placement only; placement -100.9; 13946 hold buffers; clock rule taken off after three rounds of extra iterations with it (runs/spine_route.rst)
+grt-top-spine,796979e,cobia_prs,global route (stopped in the stage's repair),-332.8 (clock tree),-41427 (clock tree),-24.4 (clock tree),15034 at 5 and 8139 at 10 iterations,not run,,spine rows out through legalization and back before the tree; 259 strip repeaters moved beside their pins; placement -79.7; 12284 hold buffers (runs/spine_route.rst)

@@ -1,0 +1,20 @@
+# the top's global route stage, in place of the flow's own
+# The flow's stage routes again after its repair steps without -allow_congestion, so with overflow left it
+# stops (GRT-0116) even when the first route was allowed to keep its congestion (run of ac245fd, after 19
+# minutes of routing). Until the top's route converges, this stage routes once, with GLOBAL_ROUTE_ARGS,
+# and keeps the clock tree's timing; the flow's hooks before and after the route run as in the flow.
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_guides $::env(RESULTS_DIR)/route.guide
+source $::env(POST_GLOBAL_ROUTE_TCL)
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
