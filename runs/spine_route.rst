@@ -144,6 +144,49 @@ the ports and the tenant table, for example
    net16128: u_port_in.g_entry[6].mask[5]/D(3,270) ... u_port_in.g_entry[0].mask[5]/D(3,250) place16129/Y(3,375)*
    net15507: _23848_/C(6,421) place15508/Y(4,324)*
 
+The global route stage
+======================
+
+With ``SKIP_INCREMENTAL_REPAIR`` set (the stage's repair and reroute had run
+single-threaded for over 40 minutes with overflow left), the flow's stage
+still routes again after its power recovery, without ``-allow_congestion``,
+and stopped after 19 minutes of routing (``grt-top-13``, commit ``ac245fd``):
+
+.. code-block:: text
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The top's stage is now the project's own (``flow/scripts/grt_top.tcl``, run by
+``make route-top`` ahead of the flow's route target): the flow's hooks before
+and after, one global route with ``GLOBAL_ROUTE_ARGS``, the guides and the
+database (``route-top-14``, commit ``7d95ed3``, 10 threads):
+
+.. code-block:: text
+
+   M3             1842694        621646           33.74%             0 /  4 / 1552
+   M5             1385177        327741           23.66%             0 /  4 / 1303
+   M6              927417        167403           18.05%             4 /  1 / 4039
+   M7             2364053        142663            6.03%             1 /  4 / 1266
+   Total          9470220       2169813           22.91%            10 / 15 / 8569
+   worst slack max -845.73
+   worst slack min -181.49
+
+The worst setup path (global-route parasitics, a probe on ``5_1_grt.odb``)
+carries the table bus from its root register in the north to row 3's
+register, through five repeaters whose wires detour around the congestion
+(388.7 ps and 526.3 ps on two of them), and starts behind the table bus's
+clock gate, whose output slews 361.6 ps into 23.2 fF:
+
+.. code-block:: text
+
+   u_tblbus.u_root_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)   361.6  165.9  1109.8
+   u_tblbus.root_wdata[18]$_DFF_P_/QN                               1452.9
+   place15882/Y (BUFx3_ASAP7_75t_SL)                 51.8  388.7  1887.7
+   place15880/Y (BUFx2_ASAP7_75t_SL)                 68.9  526.3  2456.2
+   u_tblbus.g_row[3].row_wdata[18]$_DFF_P_/D                        2579.1
+   slack (VIOLATED)                                                 -845.7
+
 Top clock: the fast corner
 ==========================
 
@@ -167,4 +210,36 @@ starts behind a table clock gate at 1,256 ps and ends at a band register at
 Not run or not checked
 ======================
 
-- See the README and runs.csv for how far the top got in this pass.
+- The top's detailed route (``route-top-14``, 5 iterations, 10 threads)
+  started at 07:22 and was still running when this pass landed; its first
+  iteration stood at 8,679 violations after 20% of the die. The top has no
+  GDS, sign-off run, flat timing, measurements or scan shift in this pass.
+- The global route stage's repair (``SKIP_INCREMENTAL_REPAIR``) is skipped
+  on the top, so its timing at global route is unrepaired.
+- The partition's ECO left 0.05 ps of hold at sign-off; flat timing, which
+  can read a block's hold a few picoseconds worse, is not run.
+- The clock nets of the top lose their non-default rule before the global
+  route; what that costs in crosstalk is not measured.
+
+Next
+====
+
+- The west strip: hold each port's registers and its tenant match in the
+  channel band of its row, where horizontal tracks are free, and keep the
+  tenant table alone in the strip; or spread the table over the rows.
+- The top's clock at the fast corner: balance each tap against both corners,
+  or bring the west strip's zone buffer nearer its taps, so that the header
+  input registers meet the registers' mean at both corners.
+- The table bus: its root sits behind a clock gate whose output slews 360 ps;
+  give the gate a buffer and the bus its own repeaters down the spine.
+- The partition: the static drop over the west memory column (power grid),
+  then the frozen outline, in one partition build.
+
+Picture
+=======
+
+``runs/pictures/cobia_prs_cts.png``: the top's clock-tree database of
+``route-top-14`` (commit ``7d95ed3``), drawn by ``flow/scripts/picture.py``
+without wires: the eight partitions with their halos, the strips, the spine
+and the channels, and the pins on the die's edges. The top has no routed
+picture yet.

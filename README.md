@@ -19,9 +19,10 @@ Status: first full pass, not signed off. The RTL is frozen at `0d5952a`
 (specification, section RTL freeze), with the outline that 53% partition
 utilization gives. The partition is built to GDS, its hold is repaired by a
 threshold-swap ECO, and the sign-off command ran whole on the result: every
-check passes but the partition's static drop. The top reaches global route;
-its route still overflows in the west strip, so the top has no detailed
-route, GDS or sign-off run in this pass. `signoff/pending` lists every open
+check passes but the partition's static drop. The top's global route still
+overflows in and beside the west strip; its detailed route was running when
+this pass landed, so the top has no GDS or sign-off run. Figures below name
+their run and commit; the last commit of this pass only adds records. `signoff/pending` lists every open
 item with its figure. The records of the passes are runs/first_pass.rst,
 runs/top_route.rst and runs/spine_route.rst.
 
@@ -57,7 +58,8 @@ on their typical-only views and are estimates.
 | channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
 | top setup, placement | zero at the 95 ps margin | -79.7 ps (miss) | grt-top-spine, `796979e` (runs/spine_route.rst) |
 | top setup, clock tree | zero at the 57 ps margin | -332.8 ps; hold -24.4 ps after 12,284 hold buffers (miss) | same |
-| top global route | no overflow | 8,139 after 10 iterations (miss); 37,151 at 5 in `e410a86` | same |
+| top global route | no overflow | 8,569 in the router's final table after 15 iterations (miss); setup -845.7 ps, hold -181.5 ps on its parasitics, unrepaired | `make route-top`, `7d95ed3` (route-top-14) |
+| top detailed route | no violations | running at landing: 29,410 violations at 80% of its first iteration | same |
 | top sign-off, flat timing, top measurements | as the specification's limits | not run: no top GDS | |
 
 ## What is open
