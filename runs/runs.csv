@@ -27,4 +27,4 @@ grt-top-11,8f9cf40,cobia_prs,global route (stopped at 12 iterations),-253.9 (clo
 grt-top-12,7138814,cobia_prs,global route (stopped in the stage's repair),-155.6 (clock tree),-20648 (clock tree),-29.7 (clock tree),15127 at 5 and 10650 at 10 iterations; 8518 in the router's final table,not run,,spine rows out for global placement only; placement -100.9; 13946 hold buffers; clock rule taken off after three rounds of extra iterations with it (runs/spine_route.rst)
 grt-top-spine,796979e,cobia_prs,global route (stopped in the stage's repair),-332.8 (clock tree),-41427 (clock tree),-24.4 (clock tree),15034 at 5 and 8139 at 10 iterations,not run,,spine rows out through legalization and back before the tree; 259 strip repeaters moved beside their pins; placement -79.7; 12284 hold buffers (runs/spine_route.rst)
 grt-top-13,ac245fd,cobia_prs,global route (stopped with GRT-0116),-332.8 (clock tree),-41427 (clock tree),-24.4 (clock tree),8569 in the router's final table,not run,,the clock tree of grt-top-spine; the flow's incremental reroute after the route has no -allow_congestion (runs/spine_route.rst)
-route-top-14,7d95ed3,cobia_prs,detailed route (running at the end of the pass),-845.7 (global route),-23390 (global route),-181.5 (global route),8569 in the router's final table,29410 at 80% of the first iteration,,the project's global route stage (grt_top.tcl); detailed route bounded to 5 iterations (runs/spine_route.rst)
+route-top-14,7d95ed3,cobia_prs,detailed route (stopped in its second iteration),-845.7 (global route),-23390 (global route),-181.5 (global route),8569 in the router's final table,51508 after the first iteration (41 min at 10 threads),,the project's global route stage (grt_top.tcl); the second iteration would have taken about 48 min (runs/spine_route.rst)

@@ -210,10 +210,15 @@ starts behind a table clock gate at 1,256 ps and ends at a band register at
 Not run or not checked
 ======================
 
-- The top's detailed route (``route-top-14``, 5 iterations, 10 threads)
-  started at 07:22 and was still running when this pass landed; its first
-  iteration stood at 8,679 violations after 20% of the die. The top has no
-  GDS, sign-off run, flat timing, measurements or scan shift in this pass.
+- The top's detailed route (``route-top-14``, 10 threads) left 51,508
+  violations after its first iteration (41 minutes, 5 h 45 min of CPU); its
+  second iteration stood at 45,888 after 10% and 4.8 minutes, about 48
+  minutes an iteration, so the run was stopped and the top's detailed route
+  is now bounded to its first iteration (``DETAILED_ROUTE_END_ITERATION`` =
+  1). That run, then ``make final-top``, the picture and ``signoff run
+  signoff/cobia_prs.toml``, was started on the last commit of this pass; its
+  results are not part of this record. The top has no GDS, sign-off run,
+  flat timing, measurements or scan shift here.
 - The global route stage's repair (``SKIP_INCREMENTAL_REPAIR``) is skipped
   on the top, so its timing at global route is unrepaired.
 - The partition's ECO left 0.05 ps of hold at sign-off; flat timing, which

@@ -48,9 +48,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # and its incremental reroute for 24 more (runs/spine_route.rst); it is skipped until the route converges,
 # and the stage's timing stays that of the clock tree.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing of that unconverged global route is bounded to 5 iterations too, so that the GDS and
+# Detailed routing of that unconverged global route is bounded to its first iteration too, so that the GDS and
 # the sign-off run come within a working session; violations it leaves are listed.
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 1
 # scan flops, then the crossing registers held in their channels (floorplan_top.tcl)
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl

@@ -20,10 +20,13 @@ Status: first full pass, not signed off. The RTL is frozen at `0d5952a`
 utilization gives. The partition is built to GDS, its hold is repaired by a
 threshold-swap ECO, and the sign-off command ran whole on the result: every
 check passes but the partition's static drop. The top's global route still
-overflows in and beside the west strip; its detailed route was running when
-this pass landed, so the top has no GDS or sign-off run. Figures below name
-their run and commit; the last commit of this pass only adds records. `signoff/pending` lists every open
-item with its figure. The records of the passes are runs/first_pass.rst,
+overflows in and beside the west strip, and its detailed route left 51,508
+violations after its first iteration. A run of one detailed-route iteration,
+then GDS and the sign-off command, was started at the end of this pass on the
+last commit; its results are not part of this landing, so the top has no GDS
+or sign-off run here. Figures below name their run and commit; after
+`7d95ed3` this pass changed only records and the top's detailed-route bound.
+`signoff/pending` lists every open item with its figure. The records of the passes are runs/first_pass.rst,
 runs/top_route.rst and runs/spine_route.rst.
 
 ## Targets and results
@@ -59,7 +62,7 @@ on their typical-only views and are estimates.
 | top setup, placement | zero at the 95 ps margin | -79.7 ps (miss) | grt-top-spine, `796979e` (runs/spine_route.rst) |
 | top setup, clock tree | zero at the 57 ps margin | -332.8 ps; hold -24.4 ps after 12,284 hold buffers (miss) | same |
 | top global route | no overflow | 8,569 in the router's final table after 15 iterations (miss); setup -845.7 ps, hold -181.5 ps on its parasitics, unrepaired | `make route-top`, `7d95ed3` (route-top-14) |
-| top detailed route | no violations | running at landing: 29,410 violations at 80% of its first iteration | same |
+| top detailed route | no violations | 51,508 violations after its first iteration (miss); stopped in the second, which would have taken about 48 minutes | same |
 | top sign-off, flat timing, top measurements | as the specification's limits | not run: no top GDS | |
 
 ## What is open
