@@ -52,11 +52,11 @@ proc change_chain {chain output_net change name} {
     set last [lindex $chain end]
     lassign [$last getLocation] x y
     set step [incr ::chain_changes]
-    set input [odb::dbNet_create $block ${name}_extra_$step]
+    set input [odb::dbNet_create $block ${name}_extra_${step}_net]
     $input setSigType CLOCK
     [output_iterm $last] connect $input
     for {set link 0} {$link < $change} {incr link} {
-      set output [expr {$link == $change - 1 ? $output_net : [odb::dbNet_create $block ${name}_extra_${step}_$link]}]
+      set output [expr {$link == $change - 1 ? $output_net : [odb::dbNet_create $block ${name}_extra_${step}_${link}_net]}]
       $output setSigType CLOCK
       set buffer [odb::dbInst_create $block $::chain_master ${name}_extra_${step}_$link]
       [input_iterm $buffer] connect $input
