@@ -81,19 +81,30 @@ if {$::env(DESIGN_NAME) eq "cobia_part"} {
   set partition_height [expr {[$partition getHeight] / double($micron)}]
   set channel $::env(TOP_CHANNEL)
 
-  # west and east: port 2r in the upper half of row r, port 2r + 1 in the lower half
-  for {set port 0} {$port < 8} {incr port} {
-    set row_top [expr {$die_height - $::env(TOP_NORTH_STRIP) - ($port / 2) * ($partition_height + $channel)}]
-    if {$port % 2 == 0} {
-      set top [expr {$row_top + $channel / 2}]
-      set bottom [expr {$row_top - $partition_height / 2}]
-    } else {
-      set top [expr {$row_top - $partition_height / 2}]
-      set bottom [expr {$row_top - $partition_height - $channel / 2}]
-    }
-    pin_group left [expr {$bottom + 1}] [expr {$top - 1}] [list "hdr_valid\\\[$port\\\]" "hdr_sop\\\[$port\\\]" "hdr_data_$port*"]
-    pin_group right [expr {$bottom + 1}] [expr {$top - 1}] [list "phv_valid\\\[$port\\\]" "phv_sop\\\[$port\\\]" "phv_data_$port*"]
+  # west and east: each bus faces the pins or the channel that it serves
+  # The west partition takes port 2r on the south half of its west edge, and the east partition's inputs
+  # (port 2r + 1) cross in the channel below the row; the east partition gives port 2r + 1 on the north
+  # half of its east edge, and the west partition's outputs (port 2r) cross in the channel above the row.
+  # With port 2r in the upper half of the row and port 2r + 1 in the lower, both header buses ran
+  # vertically through the lower half of the row in the 12 um west strip, which overflowed most there
+  # (runs/top_signoff.rst). Each bus now enters where it is used: the crossing bus at the channel's
+  # mouth, the other facing its partition's pins.
+  set mouth 16
+  for {set row 0} {$row < 4} {incr row} {
+    set row_top [expr {$die_height - $::env(TOP_NORTH_STRIP) - $row * ($partition_height + $channel)}]
+    set row_bottom [expr {$row_top - $partition_height}]
+    set west [expr {2 * $row}]
+    set east [expr {2 * $row + 1}]
+    pin_group left [expr {$row_bottom - $channel / 2 + 1}] [expr {$row_bottom + $mouth}] \
+      [list "hdr_valid\\\[$east\\\]" "hdr_sop\\\[$east\\\]" "hdr_data_$east*"]
+    pin_group left [expr {$row_bottom + $mouth + 1}] [expr {$row_bottom + $partition_height / 2 - 1}] \
+      [list "hdr_valid\\\[$west\\\]" "hdr_sop\\\[$west\\\]" "hdr_data_$west*"]
+    pin_group right [expr {$row_top - $mouth}] [expr {$row_top + $channel / 2 - 1}] \
+      [list "phv_valid\\\[$west\\\]" "phv_sop\\\[$west\\\]" "phv_data_$west*"]
+    pin_group right [expr {$row_top - $partition_height / 2 + 1}] [expr {$row_top - $mouth - 1}] \
+      [list "phv_valid\\\[$east\\\]" "phv_sop\\\[$east\\\]" "phv_data_$east*"]
   }
+
 
   # north: core clock at the middle with resets, apb and scan 16 beside it, other chains over their column
   pin_group top [expr {$middle - 0.5}] [expr {$middle + 0.5}] {clk}
