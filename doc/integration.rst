@@ -53,6 +53,17 @@ is low is repeated after core-ready rises (``STATUS`` bit 0). Entries are
 changed in place while traffic runs, and each lookup sees a whole entry, old
 or new.
 
+Outline and pins
+================
+
+The block is 354.048 x 707.904 um (0.2506 mm2), the frozen outline of the
+specification (section Partition and die size), with its long edges west and
+east. Port ``2r`` enters in the upper half of partition row ``r`` and port
+``2r + 1`` in the lower half: ``hdr_*`` pins on M4 along the west edge,
+``phv_*`` pins on M4 along the east edge. ``clk``, ``pclk``, the resets, the
+APB port and the scan ports are on M5 along the north edge. Routing inside
+the block uses M2 to M7; supplies come in on M9.
+
 Power
 =====
 

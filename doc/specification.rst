@@ -588,25 +588,25 @@ tracks.
      - size (um)
      - contents
    * - partition
-     - 155.52 x 155.52
+     - 158.976 x 158.976
      - 53% of its core in cells and macros
    * - west strip
-     - 12.096 x 694.08
+     - 12.096 x 707.904
      - input registers, tenant table and match
    * - east strip
-     - 12.096 x 694.08
+     - 12.096 x 707.904
      - output registers
    * - north strip
-     - 24.192 x 347.136
+     - 24.192 x 354.048
      - APB bridge, crossings, reset synchronizers, table bus root, scan ports
    * - south strip
-     - 12.096 x 347.136
+     - 12.096 x 354.048
      - crossing input bus of row 3
    * - row channels, spine
      - 11.904 wide
      - crossing buses, table bus, clock, reset, scan
    * - die
-     - 347.136 x 694.08
+     - 354.048 x 707.904
      -
 
 The west partition's inputs and the east partition's outputs abut their
@@ -763,9 +763,9 @@ strips:
 - height: 4 x 158.976 + 3 x 11.904 + 24.192 + 12.096 = 707.904 um
 
 The die keeps the ratio 1:2. The first full layout pass ran at the earlier
-size of 155.52 um (90 steps), a die of 347.136 x 694.08 um, which is what the
-floorplan section and the current flow configuration still give. The frozen
-outline takes effect at the next layout.
+size of 155.52 um (90 steps), a die of 347.136 x 694.08 um. The flow
+configuration and the floorplan section give the frozen outline from the
+second layout pass on.
 
 Channel tracks
 --------------

@@ -8,8 +8,8 @@ export VERILOG_FILES = $(filter-out $(foreach unit,$(TOP_ONLY_RTL),%/$(unit).sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/cobia_part.func.sdc
 
 # floorplan
-export DIE_AREA = 0 0 155.52 155.52
-export CORE_AREA = 1.08 1.08 154.44 154.44
+export DIE_AREA = 0 0 158.976 158.976
+export CORE_AREA = 1.08 1.08 157.896 157.896
 export PLACE_DENSITY = 0.62
 
 # routing

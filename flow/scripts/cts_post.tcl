@@ -59,6 +59,44 @@ foreach entry $memory_clock_pins {
 }
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set micron [$block getDbUnitsPerMicron]
+
+# Each memory clock buffer draws about 40 uW. The rails are 18 nm wide and each strap reaches them through
+# one M4-M5 cut, so a buffer two um along the rail from its strap dropped 4.1 mV, 0.59% of the supply,
+# against a limit of 0.5%; centred on a VDD strap of M5, with the strap beside it on VSS, the partition's
+# worst drop fell to 0.40% (a probe with the sign-off command's drop script, runs/partition_grid.rst).
+# The buffer moves to the nearest VDD strap along its row, unless that leaves the row.
+set vdd_straps {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMax] - [$box yMin] >= 10 * $micron} {
+      lappend vdd_straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+proc on_strap {x y width straps} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set best ""
+  foreach strap $straps {
+    set distance [expr {abs($strap - ($x + $width / 2))}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $strap
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return $x
+  }
+  set moved [expr {$best - $width / 2}]
+  set moved [expr {$moved - $moved % $site}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $moved >= [$box xMin] && $moved + $width <= [$box xMax]} {
+      return $moved
+    }
+  }
+  return $x
+}
 set buffer_delay 45
 set wire_delay_per_um 0.3
 set count 0
@@ -89,7 +127,7 @@ dict for {memory iterms} $memories {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  $buffer setLocation [expr {$x - [$buffer_master getWidth]}] $y
+  $buffer setLocation [on_strap [expr {$x - [$buffer_master getWidth]}] $y [$buffer_master getWidth] $vdd_straps] $y
   $buffer setPlacementStatus PLACED
   incr count
 }

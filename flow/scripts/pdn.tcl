@@ -11,16 +11,27 @@ define_pdn_grid -name core -voltage_domains CORE -pins [expr {$top_level ? "M9" 
 # rails and straps of both levels
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The partition's M5 straps are wider. A probe of the sign-off command's drop script on the routed
+# partition, its grid redrawn, gave a worst drop of 1.41% with 0.12 um straps, 0.95% with 0.216 um, 0.58%
+# with the memories' own straps as well, and 0.40% once the memory clock buffers stood on a strap
+# (cts_post.tcl; runs/partition_grid.rst).
+if {$top_level} {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+} else {
+  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 5.4 -offset 0.3
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# memories: M4 supply pins under the M5 straps
+# memories: M4 supply pins under straps of their own on M5, at a third of the core straps' pitch, joined to M6
+# The core's straps alone fed each memory through few single M4-M5 cuts (runs/partition_grid.rst).
 define_pdn_grid -name memories -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE \
   -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.096 -pitch 1.62 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 if {$top_level} {
   # top straps and mesh

@@ -1,0 +1,104 @@
+=====================================================
+Partition power grid and the frozen outline
+=====================================================
+
+The partition's whole sign-off run on ``make eco-part`` (commit ``8f9cf40``)
+failed only its static drop:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1984 s
+        fail drop/VDD: 1.407 % (at most 0.5), 9.85 mV at u_lookup.u_look_3.u_macro (14.98, 48.816)
+        fail drop/VSS: 1.3563 % (at most 0.5), 9.49 mV at u_lookup.u_look_1.u_macro (14.98, 109.104)
+        note: static, with ideal supplies: VDD over its 29 pin shapes on M6; VSS over its 29 pin shapes on M6
+
+Diagnosis
+=========
+
+The drop is not spread over the partition: the average drop of that run was
+0.1 mV, and the worst nodes were the pins of the lookahead memories of the
+west column (``fakeregfile_64x64``, 8.85 mW each in the run's power figures)
+and, once those were fed better, the big memory clock buffers beside them.
+
+- Each memory's supply pins are M4 bars. The first grid reached them only
+  where a core strap of M5 (0.12 um wide, one VDD and one VSS strap each
+  5.4 um) crossed a bar, so an 8.36 um wide memory was fed through two or
+  three single M4-M5 cuts a bar, and its current came down M5 straps of
+  0.12 um to the M6 pins.
+- The standard-cell rails are 18 nm wide on M1 and M2, about 28 ohm a micron
+  together, and each strap crossing reaches them through one M4-M5 cut (the
+  via stacks in the database are ``VIA23_1_6``, ``VIA34_1_4`` and
+  ``via4_5_216_32_1_1``). Each memory clock buffer (``clkbuf_memory_*``,
+  ``BUFx24``, about 40 uW) stood where ``cts_post.tcl`` put it, at the start of
+  its row beside the memory's clock pin and about two micrometres along the
+  rail from the nearest strap.
+
+Probe
+=====
+
+A diagnostic probe, not a check of the project: OpenROAD's
+``analyze_power_grid`` on copies of the routed partition of ``8f9cf40`` whose
+grid was removed and drawn again by a variant of ``flow/scripts/pdn.tcl``,
+with the instance powers and the M6 source shapes of that sign-off run. The
+unchanged grid gave the sign-off run's figures exactly (1.41% and 1.36%), so
+the probe reads the same drop. Worst drop per rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - as built: core M5 straps 0.12 um at 5.4 um
+     - 1.41%
+     - 1.36%
+   * - core M5 straps 0.216 um
+     - 0.95%
+     - 0.92%
+   * - memories' own M5 straps 0.216 um at 2.7 um, joined to M6, core as built
+     - 0.74%
+     - 0.59%
+   * - both of the above
+     - 0.58%
+     - 0.50%
+   * - both, core straps at 2.7 um
+     - 0.57%
+     - 0.50%
+   * - both, core straps 0.312 um
+     - 0.64%
+     - 0.49%
+   * - both, core straps 0.408 um
+     - 0.58%
+     - 0.48%
+   * - both, memory clock buffers moved onto the nearest VDD strap
+     - 0.40%
+     - 0.48%
+   * - as above, memories' straps 0.312 um at 2.7 um
+     - 0.40%
+     - 0.49%
+   * - as above, memories' straps 0.216 um at 1.62 um
+     - 0.40%
+     - 0.39%
+
+Wider or denser core straps do little once the memories have their own: the
+rest of the drop is the memory clock buffers' current along the thin rails
+and through the single M4-M5 cut of the stack nearest them. Where two such
+buffers stood side by side on one strap (``clkbuf_memory_1`` and the tree's
+``clkbuf_3_6_0_clk``), they dropped 4.0 mV together.
+
+Fix
+===
+
+- ``pdn.tcl``: the partition's core M5 straps are 0.216 um wide (the top's
+  stay 0.12 um), and the memories get their own M5 straps of 0.216 um at a
+  1.62 um pitch, joined to M4 below and M6 above.
+- ``cts_post.tcl``: each memory clock buffer is put on the nearest VDD strap
+  of M5 along its row, unless that leaves the row, before legalization.
+- ``flow/cobia_part/config.mk`` and ``flow/cobia_prs/config.mk``: the frozen
+  outline of the specification (section Partition and die size), partitions
+  of 158.976 um and a die of 354.048 x 707.904 um.
+
+The probe moved the buffers on a routed database without legalizing them,
+so the rebuilt partition can differ; only the sign-off run on it decides.
+The rebuild (``make eco-part``, ``make abstract-part`` and ``signoff run
+signoff/cobia_part.toml``, 4 threads) is recorded below once it has run.
