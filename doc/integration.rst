@@ -58,9 +58,12 @@ Outline and pins
 
 The block is 354.048 x 707.904 um (0.2506 mm2), the frozen outline of the
 specification (section Partition and die size), with its long edges west and
-east. Port ``2r`` enters in the upper half of partition row ``r`` and port
-``2r + 1`` in the lower half: ``hdr_*`` pins on M4 along the west edge,
-``phv_*`` pins on M4 along the east edge. ``clk``, ``pclk``, the resets, the
+east. Partition row ``r`` serves ports ``2r`` (west partition) and ``2r + 1``
+(east partition). ``hdr_*`` pins are on M4 along the west edge: port ``2r + 1``
+from the channel below the row to 16 um above the row's bottom, and port
+``2r`` from there to the row's middle. ``phv_*`` pins are on M4 along the east
+edge: port ``2r`` from 16 um below the row's top into the channel above it,
+and port ``2r + 1`` from the row's middle up to there. ``clk``, ``pclk``, the resets, the
 APB port and the scan ports are on M5 along the north edge. Routing inside
 the block uses M2 to M7; supplies come in on M9.
 
