@@ -61,8 +61,14 @@ proc check_annotation {} {
         if {$section ne "missing" || $name eq ""} {
             continue
         }
+        # A pin without a net, or an input port that drives no pin (an unread input, which the
+        # extraction leaves out), has no wire to annotate.
         set pin [get_pins -quiet $name]
+        set port [get_ports -quiet $name]
         if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+            incr unconnected
+        } elseif {[llength $pin] == 0 && [llength $port] == 1 && [get_property $port direction] eq "input"
+                  && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
             incr unconnected
         } else {
             lappend missing $name
@@ -72,7 +78,7 @@ proc check_annotation {} {
         error "read [expr {[llength $missing] + $unconnected}] of the $unannotated unannotated drivers in the report"
     }
     if {$unconnected} {
-        puts "parasitics: $unconnected drivers without a net left out"
+        puts "parasitics: $unconnected drivers without a net or a load left out"
     }
     if {[llength $missing] || $partial} {
         error "parasitics missing on [llength $missing] drivers (first [lindex $missing 0]) and incomplete on $partial"

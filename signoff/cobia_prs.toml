@@ -66,6 +66,12 @@ model = ["views/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.v"]
 
+# APB inputs that the bridge does not read (interface, APB port)
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot"]
+reason = "registers are whole words, so the byte offset is ignored; a transfer is decoded in its first cycle with apb_psel, setup or not; apb_pprot is ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
