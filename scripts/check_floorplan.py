@@ -8,8 +8,13 @@ import sys
 
 import odb
 
+# The target is the routed partition's (specification, Partition and die size). The clock tree, hold,
+# scan and repair cells come after placement: in the first full pass the placed partition's cells and
+# macros took 12,159 um2 (51.7% of its core) and the routed one's 13,124 um2 (55.8%), 1.079 times as
+# much. The placed design is held to the target through that growth.
 UTILIZATION_TARGET = 53.0
 UTILIZATION_TOLERANCE = 3.0
+PLACED_TO_ROUTED = 13124.0 / 12159.0
 HALO_MIN_UM = 1.0
 CHANNEL_MIN_UM = 10.0
 CHAINS = 8
@@ -103,9 +108,11 @@ def utilization(block, taps=True):
 
 
 def check_utilization():
-    share = utilization(block)
+    placed = utilization(block)
+    share = placed * PLACED_TO_ROUTED
     low, high = UTILIZATION_TARGET - UTILIZATION_TOLERANCE, UTILIZATION_TARGET + UTILIZATION_TOLERANCE
-    text = f"utilization {share:.1f}% of the {um(core.dx()):.2f} x {um(core.dy()):.2f} um core, target {low:g} to {high:g}%"
+    text = (f"utilization {placed:.1f}% of the {um(core.dx()):.2f} x {um(core.dy()):.2f} um core placed, "
+            f"{share:.1f}% when routed at the first pass's growth of {PLACED_TO_ROUTED:.3f}, target {low:g} to {high:g}%")
     (passed if low <= share <= high else fault)(text)
 
 
