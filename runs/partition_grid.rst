@@ -100,5 +100,26 @@ Fix
 
 The probe moved the buffers on a routed database without legalizing them,
 so the rebuilt partition can differ; only the sign-off run on it decides.
-The rebuild (``make eco-part``, ``make abstract-part`` and ``signoff run
-signoff/cobia_part.toml``, 4 threads) is recorded below once it has run.
+
+Rebuild at the frozen outline
+=============================
+
+``make eco-part`` at 4 threads on commit ``706608d`` (run ``part-outline-1``)
+reached detailed routing and was stopped there, so that the top's sign-off
+run, which had been killed once for memory (runs/top_signoff.rst), had the
+machine's memory to itself. Its stages so far:
+
+.. code-block:: text
+
+   3_3_place_gp   4 min 50 s
+   3_5 placement  worst slack max -17.60, tns max -62.35   (95 ps stage margin; first pass -9.4 at 55.8%)
+   4_1_cts        9 min 41 s; worst slack max -0.26, worst slack min 6.67  (57 ps margin; first pass -7.6)
+   5_1_grt        12 min 18 s; no overflow (Total ... 21.83%  0 / 0 / 0); [INFO FLW-0009] Clock clk slack 11.154
+   5_2_route      iteration 0: 17,540 violations (the first pass: 17,501); stopped at 40% of iteration 1
+
+The placed partition fills 49.6% of its 156.82 x 156.60 um core
+(``scripts/check_floorplan.py``), 53.5% at the first pass's growth from
+placement to routing; the early sign-off run on it (``signoff run
+signoff/cobia_part.toml --early``) passed placement, exceptions, constrained
+and sdc. Its grid, and so its static drop, is not judged until it is routed:
+the next pass continues from its global route.

@@ -28,3 +28,7 @@ grt-top-12,7138814,cobia_prs,global route (stopped in the stage's repair),-155.6
 grt-top-spine,796979e,cobia_prs,global route (stopped in the stage's repair),-332.8 (clock tree),-41427 (clock tree),-24.4 (clock tree),15034 at 5 and 8139 at 10 iterations,not run,,spine rows out through legalization and back before the tree; 259 strip repeaters moved beside their pins; placement -79.7; 12284 hold buffers (runs/spine_route.rst)
 grt-top-13,ac245fd,cobia_prs,global route (stopped with GRT-0116),-332.8 (clock tree),-41427 (clock tree),-24.4 (clock tree),8569 in the router's final table,not run,,the clock tree of grt-top-spine; the flow's incremental reroute after the route has no -allow_congestion (runs/spine_route.rst)
 route-top-14,7d95ed3,cobia_prs,detailed route (stopped in its second iteration),-845.7 (global route),-23390 (global route),-181.5 (global route),8569 in the router's final table,51508 after the first iteration (41 min at 10 threads),,the project's global route stage (grt_top.tcl); the second iteration would have taken about 48 min (runs/spine_route.rst)
+route-top-16,3d7e19a,cobia_prs,detailed route (iterations 0 and 1 of a bounded run),-845.7 (global route),-23390 (global route),-181.5 (global route),8569 in the router's final table (route-top-14's global route),24295 after iteration 1 (51508 after iteration 0),,continued from route-top-14's global route; 1 h 15 min at 11 threads (runs/top_signoff.rst)
+final-top-16,51579a9,cobia_prs,GDS,see signoff-top-1,,,,24295 (route-top-16),,fill and GDS in 7 min; 585 nets renamed that bore an instance's name (runs/top_signoff.rst)
+signoff-top-2,3dfa3fd,cobia_prs,sign-off run on final-top-16,-642.2 (SS),-22940 (SS),-140.5 (SS); -133.9 (FF),,24295 (route-top-16),5676.7 (top cells),SIGNOFF FAIL: open routing drc lvs ir slack clocks electrical levels record; 1 h 40 min at -j 6; signoff-top-1 at -j 10 was killed for memory (runs/top_signoff.rst)
+part-outline-1,706608d,cobia_part,detailed route (stopped in iteration 1),-0.26 (clock tree),,6.67 (clock tree),0,17540 after iteration 0,,frozen outline and the new grid; placement -17.6; global route clk slack 11.154; stopped to give the top sign-off run memory (runs/partition_grid.rst)

@@ -13,21 +13,25 @@ is built on ASAP7 with OpenROAD-flow-scripts at 1.0625 GHz (941 ps).
 
 The routed partition: the 14 SRAM macros (blue) in their columns, with the
 logic channels between them and the pins (red) on the west, east and north
-edges.
+edges. The routed top of this pass (final-top-16) is in
+runs/pictures/cobia_prs_routed.png: the eight partitions, the strips, the
+spine and channels, and top wires spilling over the west partitions beside
+rows 1 and 2.
 
-Status: first full pass, not signed off. The RTL is frozen at `0d5952a`
+Status: first full pass done, not signed off. The RTL is frozen at `0d5952a`
 (specification, section RTL freeze), with the outline that 53% partition
-utilization gives. The partition is built to GDS, its hold is repaired by a
-threshold-swap ECO, and the sign-off command ran whole on the result: every
-check passes but the partition's static drop. The top's global route still
-overflows in and beside the west strip, and its detailed route left 51,508
-violations after its first iteration. A run of one detailed-route iteration,
-then GDS and the sign-off command, was started at the end of this pass on the
-last commit; its results are not part of this landing, so the top has no GDS
-or sign-off run here. Figures below name their run and commit; after
-`7d95ed3` this pass changed only records and the top's detailed-route bound.
-`signoff/pending` lists every open item with its figure. The records of the passes are runs/first_pass.rst,
-runs/top_route.rst and runs/spine_route.rst.
+utilization gives. Both levels have a GDS and a whole run of the sign-off
+command, every miss listed in `signoff/pending`. The partition (commit
+`8f9cf40`) fails only its static drop. The top (`final-top-16`, commit
+`51579a9`, sign-off run `signoff-top-2` with the allow list of `3dfa3fd`) is
+routed dirty: its global route never converged and its detailed route was
+bounded to two iterations (24,295 violations), so routing, DRC, LVS, slack,
+electrical rules, clocks and static drop stay open. After those runs this
+pass committed, not yet built through: the frozen outline with a stronger
+partition grid (`706608d`, reached detailed route and stopped), and top pins
+that face their buses (`e5ccd3b`). CI passed on `b67a359` (1,794 s). Records:
+runs/first_pass.rst, runs/top_route.rst, runs/spine_route.rst,
+runs/top_signoff.rst, runs/partition_grid.rst, runs/worst_paths.rst.
 
 ## Targets and results
 
@@ -63,32 +67,32 @@ on their typical-only views and are estimates.
 | top setup, clock tree | zero at the 57 ps margin | -332.8 ps; hold -24.4 ps after 12,284 hold buffers (miss) | same |
 | top global route | no overflow | 8,569 in the router's final table after 15 iterations (miss); setup -845.7 ps, hold -181.5 ps on its parasitics, unrepaired | `make route-top`, `7d95ed3` (route-top-14) |
 | top detailed route | no violations | 51,508 violations after its first iteration (miss); stopped in the second, which would have taken about 48 minutes | same |
-| top sign-off, flat timing, top measurements | as the specification's limits | not run: no top GDS | |
+| top detailed route, two iterations | no violations | 24,295 (miss) | route-top-16, `3d7e19a` |
+| top sign-off | SIGNOFF PASS | FAIL: open routing, drc, lvs, ir, slack, clocks, electrical, levels, record | signoff-top-2, `3dfa3fd` |
+| top setup and hold at sign-off | at least 0 | setup -642.2 ps SS; hold -140.5 ps SS, -133.9 ps FF (miss) | same |
+| top static drop | at most 2.5% a rail | 10.17% VDD, 6.75% VSS (miss) | same |
+| flat timing across the levels | at least 0 | func SS setup -642.2, hold -153.7 ps; func FF hold -180.9 ps (miss) | `make flat-timing`, `3dfa3fd` |
+| top scan shift | every chain | 17 of 17 chains, 44,326 flops | `make check-scan-shift-top`, final-top-16 |
+| top SLVT share, channels | at most 32%; at most 12 um | 8.1%; 11.904 um | final-top-16 |
+| top port-register skew | 47 ps from the mean | 101.2 ps SS, 117.8 ps FF (miss) | `make port-skew-top-SS`, final-top-16 |
+| top global-route against extracted slack | 90% within 20 ps | 44.7% (miss) | `make correlation-top`, final-top-16 |
 
 ## What is open
 
-- The top's global route. The partitions leave no horizontal track, and
-  cells in the spine beside them had their nets cross a partition; the spine
-  is now closed to placement and legalization and reopened for the clock
-  tree, and strip repeaters that serve the partitions' pins move into it.
-  What overflows now is the 12 um west strip, which carries the ports and the
-  tenant table, and its spill over the west partitions (runs/spine_route.rst).
-- The top's clock tree balances at the slow corner only. The west strip's
-  taps sit behind about 160 um of wire from the spine and the channel taps
-  behind chain buffers, so at the fast corner the west strip comes late, and
-  the input registers of the header ports need about 80 ps of hold delay
-  each (some 12,000 to 15,600 hold buffers). A tap in row 0 of the last run
-  stayed 218 ps late.
-- Top setup: -155.6 to -332.8 ps after the tree in this pass's runs; the
-  worst paths run from the tenant table to the match registers of a distant
-  row.
-- The partition's static drop over the west memory column, and its
-  port-register skew and slack correlation, and the stage margins at
-  placement and clock tree. The partition's hold margin at sign-off is
-  0.05 ps.
-- The frozen outline (158.976 um partitions) takes effect at the next layout.
-- Flat timing across the levels, and the top's own measurements and scan
-  shift, which need a finished top.
+- The top's routing. Nearly all overflow and violations sit in the west strip
+  beside rows 1 and 2, where the tenant table stands and both header buses of
+  a row ran vertically (runs/top_signoff.rst). The pins now face their buses
+  (`e5ccd3b`); the top has not been placed with them.
+- The top's static drop (10.17% and 6.75% against 2.5%) and the partition's
+  (1.41% and 1.36% against 0.5%). A probe put the partition's grid of
+  `706608d` at 0.40% and 0.39% (runs/partition_grid.rst); its build at the
+  frozen outline reached detailed route and was stopped.
+- Top timing: setup -642 ps on the table bus, hold -134 to -181 ps from the
+  tree's balance at the slow corner only, port-register skew about 100 ps.
+- The top's `--record` row in runs/signoff.csv, the stage margins, the
+  correlation at both levels, and the partition's port-register skew.
+- The frozen outline (158.976 um partitions) is in the flow configuration
+  from `706608d`; no routed result at it exists yet.
 
 ## Layout of the repository
 
