@@ -70,9 +70,13 @@ the block uses M2 to M7; supplies come in on M9.
 Power
 =====
 
-The block is fed from a bump array on M9 with a pitch of at most 40 um on each
-rail. The static drop inside the block is held to 3% of the supply, of which
-0.5% is the partitions' share and 2.5% the top's.
+The block is fed from a bump array on M9: 16 um pads, 34.176 um apart in x and
+40 um in y on each rail, VSS half a pitch from VDD in both directions, with a
+VDD and a VSS column beside the middle of each partition column. The feed
+points that sign-off uses are in signoff/cobia_prs.bumps.toml, written by
+scripts/bump_sources.py from the top's floorplan. The static drop inside the
+block is held to 3% of the supply, of which 0.5% is the partitions' share and
+2.5% the top's.
 
 Hand-off views
 ==============

@@ -686,6 +686,46 @@ shared out as 0.5% to the partition and 2.5% to the top. Every SRAM macro
 counts 3 mW, and each partition instance counts in the top's analysis with the
 power of its own run, SRAMs included.
 
+The top's grid is given in the table below. The drop analysis draws each
+partition's current at the middle of its M6 supply pins, so the M7 pitch
+divides the distance between the two partition columns' middles (5.34 um at
+the frozen outline) and a VSS and a VDD strap stand 0.544 um either side of
+every partition's middle. The bump columns alternate VDD and VSS, with five
+rail pitches (34.176 um) between the two partition columns' middles, a VDD
+column just west of each middle and a VSS column just east of it. Rows are
+40 um apart on each rail, VSS half a pitch from VDD, and each bump has a 16 um
+pad over at least two M9 stripes of its rail. The core straps end half a row
+halo (0.54 um) from a partition, so that they reach the rail at the edge of
+the first row beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each rail (um)
+   * - M5 (top)
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 5.34, aligned to the partitions' middles
+   * - M8
+     - horizontal
+     - 2.0
+     - 8.0
+   * - M9
+     - vertical
+     - 2.0
+     - 8.0
+
 Sizes and margins
 =================
 
