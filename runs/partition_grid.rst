@@ -104,22 +104,76 @@ so the rebuilt partition can differ; only the sign-off run on it decides.
 Rebuild at the frozen outline
 =============================
 
-``make eco-part`` at 4 threads on commit ``706608d`` (run ``part-outline-1``)
-reached detailed routing and was stopped there, so that the top's sign-off
-run, which had been killed once for memory (runs/top_signoff.rst), had the
-machine's memory to itself. Its stages so far:
+``make eco-part`` on commit ``706608d`` (run ``part-outline-1``) reached
+detailed routing at 4 threads and was stopped there, so that the top's sign-off
+run had the machine's memory. Run ``part-outline-2`` continued from its global
+route with the same flow files (commit ``22c7c25`` changes only the top's part
+of them) at 8 threads:
 
 .. code-block:: text
 
-   3_3_place_gp   4 min 50 s
    3_5 placement  worst slack max -17.60, tns max -62.35   (95 ps stage margin; first pass -9.4 at 55.8%)
-   4_1_cts        9 min 41 s; worst slack max -0.26, worst slack min 6.67  (57 ps margin; first pass -7.6)
-   5_1_grt        12 min 18 s; no overflow (Total ... 21.83%  0 / 0 / 0); [INFO FLW-0009] Clock clk slack 11.154
-   5_2_route      iteration 0: 17,540 violations (the first pass: 17,501); stopped at 40% of iteration 1
+   4_1_cts        worst slack max -0.26, worst slack min 6.67  (57 ps margin; first pass -7.6)
+   5_1_grt        no overflow; [INFO FLW-0009] Clock clk slack 11.154
+   5_2_route      violations by iteration 17540, 3828, 3339, 220, 20, 8, 8, 0; 3 h 07 min at 8 threads, peak 17.5 GB
+   eco_vt         107 cells swapped to a slower flavour in 4 rounds, 2 endpoints still under 3 ps; worst slack min 1.64
 
-The placed partition fills 49.6% of its 156.82 x 156.60 um core
-(``scripts/check_floorplan.py``), 53.5% at the first pass's growth from
-placement to routing; the early sign-off run on it (``signoff run
-signoff/cobia_part.toml --early``) passed placement, exceptions, constrained
-and sdc. Its grid, and so its static drop, is not judged until it is routed:
-the next pass continues from its global route.
+The detailed route's guide and stubborn-tile iterations took 28 minutes for
+the last 8 violations. The flow's own drop estimate at the final report, which
+feeds every M6 pin, read 0.74% and 0.72% (first pass 1.14% and 1.09%).
+
+Sign-off run
+============
+
+``signoff run signoff/cobia_part.toml -j 6 --record`` on it (``signoff-part-4``,
+33 min beside the top's run):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 282 s
+   OPEN  ir           0 of 2 items passed, 1474 s
+           fail drop/VDD: 0.60043 % (at most 0.5), 4.2 mV at clkbuf_memory_7 (21.168, 154.17)
+           fail drop/VSS: 0.50971 % (at most 0.5), 3.57 mV at clkbuf_memory_7 (21.168, 154.44)
+   SIGNOFF OPEN cobia_part (not signed off): 26 passed; open: ir
+
+Setup slack is +6.6 ps and hold slack +0.4 ps (runs/signoff.csv), against
++15.3 and +0.05 ps at the first pass. The drop fell from 1.41% and 1.36% to
+0.60% and 0.51%, short of the probe's 0.40% and 0.39%. Its worst nodes are the
+four memory clock buffers beside the lookahead memories of the west column
+(``clkbuf_memory_7`` to ``_10``, x 21.168 um), 3.1 to 4.2 mV on VDD; 13 nodes on
+VDD and 4 on VSS are over 0.5%. ``cts_post.tcl`` moves each memory clock buffer
+onto the nearest VDD strap of its row, but in the routed database these four
+(``BUFx24``, x 20.358 to 21.978 um) stand at the start of their rows, beside
+the memory's halo, with the nearest core strap at x 23.18 to 23.40 um and the
+memory's own straps ending at 18.70 um. Which later step moved them back has
+not been traced. Not yet fixed: the buffers held on the strap through the
+later legalization, or a strap at those rows' start, and a new sign-off run.
+
+Own measurements on it (measure.mk, on the sign-off run's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - measurement
+     - figure
+     - target
+   * - utilization
+     - 53.2% (53.8% with taps)
+     - 50 to 56%
+   * - SLVT share
+     - 6.9% (2,422 of 34,929 cells)
+     - at most 32%
+   * - port-register skew, SS
+     - 51.2 ps from the mean (miss)
+     - at most 47 ps
+   * - port-register skew, FF
+     - 42.0 ps
+     - at most 47 ps
+   * - global-route against extracted slack, SS func
+     - 69.7% of 1,000 endpoints within 20 ps (miss); global route 10.0 ps optimistic on average, -30.4 to +49.3 ps
+     - at least 90%
+   * - scan shift
+     - 8 chains, 4,799 flops, every pattern bit through
+     - every chain
+
+The routed partition's picture is runs/pictures/cobia_part_routed.png.
