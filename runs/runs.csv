@@ -32,3 +32,6 @@ route-top-16,3d7e19a,cobia_prs,detailed route (iterations 0 and 1 of a bounded r
 final-top-16,51579a9,cobia_prs,GDS,see signoff-top-1,,,,24295 (route-top-16),,fill and GDS in 7 min; 585 nets renamed that bore an instance's name (runs/top_signoff.rst)
 signoff-top-2,3dfa3fd,cobia_prs,sign-off run on final-top-16,-642.2 (SS),-22940 (SS),-140.5 (SS); -133.9 (FF),,24295 (route-top-16),5676.7 (top cells),SIGNOFF FAIL: open routing drc lvs ir slack clocks electrical levels record; 1 h 40 min at -j 6; signoff-top-1 at -j 10 was killed for memory (runs/top_signoff.rst)
 part-outline-1,706608d,cobia_part,detailed route (stopped in iteration 1),-0.26 (clock tree),,6.67 (clock tree),0,17540 after iteration 0,,frozen outline and the new grid; placement -17.6; global route clk slack 11.154; stopped to give the top sign-off run memory (runs/partition_grid.rst)
+part-outline-2,22c7c25,cobia_part,GDS (make eco-part),+6.6 (sign-off SS),,+0.4 (sign-off),0,0,5080.2,continued from part-outline-1's global route; detailed route 3 h 07 min at 8 threads over 8 iterations; 107 cells given a slower flavour by eco_vt (runs/partition_grid.rst)
+signoff-part-4,22c7c25,cobia_part,sign-off run on part-outline-2,+6.6 (SS),,+0.4,,0,5080.2,SIGNOFF OPEN: open ir (0.60% VDD and 0.51% VSS against 0.5%); every other check passes; 33 min at -j 6 with --record (runs/partition_grid.rst)
+probe-top-grid,4faafd6,cobia_prs,drop probe on a copy of final-top-16 with its grid redrawn,,,,,,,sign-off drop script: 10.17% and 6.75% as built; 1.61% and 1.53% with the grid of 4faafd6 and its bump map (runs/top_grid.rst)
