@@ -809,6 +809,8 @@ The die keeps the ratio 1:2. The first full layout pass ran at the earlier
 size of 155.52 um (90 steps), a die of 347.136 x 694.08 um. The flow
 configuration and the floorplan section give the frozen outline from the
 second layout pass on.
+The partition routed at the frozen outline fills 53.2% of its core in cells
+and macros (53.8% with taps).
 
 Channel tracks
 --------------
