@@ -35,3 +35,4 @@ part-outline-1,706608d,cobia_part,detailed route (stopped in iteration 1),-0.26 
 part-outline-2,22c7c25,cobia_part,GDS (make eco-part),+6.6 (sign-off SS),,+0.4 (sign-off),0,0,5080.2,continued from part-outline-1's global route; detailed route 3 h 07 min at 8 threads over 8 iterations; 107 cells given a slower flavour by eco_vt (runs/partition_grid.rst)
 signoff-part-4,22c7c25,cobia_part,sign-off run on part-outline-2,+6.6 (SS),,+0.4,,0,5080.2,SIGNOFF OPEN: open ir (0.60% VDD and 0.51% VSS against 0.5%); every other check passes; 33 min at -j 6 with --record (runs/partition_grid.rst)
 probe-top-grid,4faafd6,cobia_prs,drop probe on a copy of final-top-16 with its grid redrawn,,,,,,,sign-off drop script: 10.17% and 6.75% as built; 1.61% and 1.53% with the grid of 4faafd6 and its bump map (runs/top_grid.rst)
+signoff-top-3,4faafd6,cobia_prs,sign-off run on final-top-16 with --record,-642.2 (SS),-22940 (SS),-140.5 (SS); -133.9 (FF),,24295 (route-top-16),5676.7 (top cells),SIGNOFF FAIL: failed record on its stale pending row only; open routing drc lvs ir slack clocks electrical levels; 1 h 50 min at -j 6 (runs/top_signoff.rst)

@@ -187,3 +187,24 @@ Next
 - The clock at the fast corner and the table bus root (runs/spine_route.rst).
 - The partition at the frozen outline continues from its global route
   (runs/partition_grid.rst).
+
+Recorded run
+============
+
+``signoff run signoff/cobia_prs.toml -j 6 --record`` on the same
+``final-top-16`` (``signoff-top-3``, from a checkout of ``4faafd6``, whose
+top sign-off configuration equals that of ``3dfa3fd``), 1 h 50 min beside the
+partition's rebuild. A first attempt was killed by the kernel for memory
+(its Python process at 22 GB) while the partition's detailed route (17 GB)
+and a drop probe ran beside it. It repeated every figure of
+``signoff-top-2`` and wrote the top's rows of runs/signoff.csv:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row cobia_prs:record: remove the row
+   SIGNOFF FAIL cobia_prs (not signed off): 21 passed; failed: record; open: routing, ir, drc, lvs,
+   slack, clocks, electrical, levels
+
+The row is removed from signoff/pending. The worst paths of this run and of
+the partition's ``signoff-part-4`` are in runs/worst_paths.rst.

@@ -25,8 +25,8 @@ command, every miss listed in `signoff/pending`. The partition at the frozen
 outline (runs `part-outline-2` and `signoff-part-4`, flow of `22c7c25`,
 recorded in `87bbf5b`) fails only its static drop, 0.60% and 0.51% against
 0.5%, at four memory clock buffers beside the west column's lookahead
-memories. The top (`final-top-16`, commit `51579a9`, sign-off run
-`signoff-top-2` with the allow list of `3dfa3fd`) was built at the outline
+memories. The top (`final-top-16`, commit `51579a9`, sign-off runs
+`signoff-top-2` and, with `--record`, `signoff-top-3`) was built at the outline
 before the freeze on the first pass's partition and is routed dirty: its
 global route never converged and its detailed route was bounded to two
 iterations (24,295 violations), so routing, DRC, LVS, slack, electrical rules,
@@ -73,7 +73,7 @@ typical-only views and are estimates.
 | top global route | no overflow | 8,569 in the router's final table after 15 iterations (miss); setup -845.7 ps, hold -181.5 ps on its parasitics, unrepaired | `make route-top`, `7d95ed3` (route-top-14) |
 | top detailed route | no violations | 51,508 violations after its first iteration (miss); stopped in the second, which would have taken about 48 minutes | same |
 | top detailed route, two iterations | no violations | 24,295 (miss) | route-top-16, `3d7e19a` |
-| top sign-off | SIGNOFF PASS | FAIL: open routing, drc, lvs, ir, slack, clocks, electrical, levels, record | signoff-top-2, `3dfa3fd` |
+| top sign-off | SIGNOFF PASS | FAIL: open routing, drc, lvs, ir, slack, clocks, electrical, levels; record failed only on its stale pending row, now removed | signoff-top-3 with `--record` on final-top-16 (runs/top_signoff.rst) |
 | top setup and hold at sign-off | at least 0 | setup -642.2 ps SS; hold -140.5 ps SS, -133.9 ps FF (miss) | same |
 | top static drop | at most 2.5% a rail | 10.17% VDD, 6.75% VSS (miss); 1.61% and 1.53% in a probe of the grid of `4faafd6` on a copy of final-top-16 | signoff-top-2; runs/top_grid.rst |
 | flat timing across the levels | at least 0 | func SS setup -642.2, hold -153.7 ps; func FF hold -180.9 ps (miss) | `make flat-timing`, `3dfa3fd` |
