@@ -138,8 +138,12 @@ synth-top: abstract-part
 place-top: synth-top
 	$(TOP) place
 
+# The top's clock tree stage may use the kit's hold buffers in its hold repair: they give two to three
+# times a small buffer's delay in the same area, and the header inputs needed 15,179 small buffers in
+# grt-top-20 (runs/top_frozen.rst). Synthesis would map them as logic buffers, so only this stage has them
+# (the last DONT_USE_CELLS on make's command line holds).
 cts-top: place-top
-	$(TOP) cts
+	$(TOP) DONT_USE_CELLS='$(TECH_HOLD_DONT_USE_CELLS)' cts
 
 # The top's global route is the project's own stage (grt_top.tcl) until it converges.
 route-top: cts-top

@@ -82,6 +82,8 @@ set root_y [expr {$die_top - 8.0}]
 set trunk_input [new_clock_net clk_root]
 new_buffer $trunk_master clkbuf_root $spine_x $root_y $clock_net $trunk_input
 set row_nets {}
+set trunk_nets {}
+set row_trunks {}
 set row_centres {}
 set balance_rows {}
 set chain_delay_ps 22.0
@@ -93,6 +95,8 @@ dict for {row insts} [lsort -stride 2 -integer -index 0 $rows] {
   set channel_y [expr {$top + 4.0}]
   set trunk_net [new_clock_net clk_trunk_$row]
   new_buffer $trunk_master clkbuf_trunk_$row $spine_x $channel_y $trunk_input $trunk_net
+  lappend trunk_nets $trunk_input
+  lappend row_trunks $trunk_net
   set trunk_input $trunk_net
 
   # row balance chain
@@ -124,6 +128,12 @@ dict for {row insts} [lsort -stride 2 -integer -index 0 $rows] {
 }
 
 # register groups and their delay chains
+proc ::zone_of {key} {
+  return [expr {[lindex $key end] eq "gate" ? "[lindex $key 0]_gate" : [lindex $key 0]}]
+}
+global early_taps repeated_nets
+set early_taps {}
+set repeated_nets {}
 set tree_estimate_ps 120.0
 set links [expr {max(1, round(($partition_insertion - $tree_estimate_ps) / $chain_delay_ps))}]
 proc ::nearest_row {y} {
@@ -179,15 +189,21 @@ foreach row_net $row_nets row [lsearch -all $row_nets *] {
   }
   # a zone buffer for each strip, spine part or band of the row drives the zone's taps, since the tree
   # builder grows no tree on a net whose loads are buffers
+  # The clock gates' taps have zones of their own, fed from the row's trunk buffer ahead of the row's
+  # balance and register chains: a gate's registers sit a gate and a tree behind its tap, and in
+  # cts-top-17 and cts-top-20 the gates' taps stayed up to 231 ps late with the chain shortened to them,
+  # so that every other tap of the row needed links. Fed early, they take links to the target like any
+  # other tap (clock_top_post.tcl). Fed from the row net, the table bus gate of row 1 (94 registers over
+  # about 190 um) still came 107 ps late (cts-top-24).
   set zone_nets {}
   foreach key [dict keys $clusters] {
-    set zone [lindex $key 0]
+    set zone [zone_of $key]
     if {![dict exists $zone_nets $zone]} {
       set sx 0.0
       set sy 0.0
       set n 0
       dict for {other iterms} $clusters {
-        if {[lindex $other 0] ne $zone} {
+        if {[zone_of $other] ne $zone} {
           continue
         }
         foreach iterm $iterms {
@@ -198,8 +214,10 @@ foreach row_net $row_nets row [lsearch -all $row_nets *] {
         }
       }
       set zone_net [new_clock_net clk_zone_${row}_$zone]
-      new_buffer $zone_master clkbuf_zone_${row}_$zone [expr {$sx / $n}] [expr {$sy / $n}] $group_net $zone_net
+      set zone_input [expr {[string match *_gate $zone] ? [lindex $row_trunks $row] : $group_net}]
+      new_buffer $zone_master clkbuf_zone_${row}_$zone [expr {$sx / $n}] [expr {$sy / $n}] $zone_input $zone_net
       dict set zone_nets $zone $zone_net
+      lappend repeated_nets $zone_input $zone_net
     }
   }
   set taps {}
@@ -213,7 +231,10 @@ foreach row_net $row_nets row [lsearch -all $row_nets *] {
       set sy [expr {$sy + [$box yCenter] / double($micron) / [llength $iterms]}]
     }
     set tap_net [new_clock_net clk_tap_${row}_$index]
-    set tap [new_buffer $chain_master clkbuf_tap_${row}_$index $sx $sy [dict get $zone_nets [lindex $key 0]] $tap_net]
+    set tap [new_buffer $chain_master clkbuf_tap_${row}_$index $sx $sy [dict get $zone_nets [zone_of $key]] $tap_net]
+    if {[string match *_gate [zone_of $key]]} {
+      dict set early_taps [$tap getName] 1
+    }
     foreach iterm $iterms {
       $iterm connect $tap_net
     }
@@ -223,6 +244,109 @@ foreach row_net $row_nets row [lsearch -all $row_nets *] {
   }
   dict set chain_rows $row [list $chain $group_net $taps]
 }
+# repeaters on the long clock wires
+# A wire's own delay is alike at every corner, while a buffer's shrinks by about two fifths at the fast
+# one. The taps far from the spine reached their target over up to 200 um of unbuffered wire, the near
+# ones over links, so a balance made at the slow corner left the far registers late at the fast one
+# (grt-top-11: the west strip's header input registers 81 ps late on average, repaired with hold
+# buffers). Every load of the trunk, row, group and zone nets further than the repeater pitch from its
+# driver gets a branch of its own, with repeaters at that pitch along a path through the channels and
+# strips, so that every tap's delay is mostly buffers.
+# The repeaters are the zone buffers' cell, a pitch of 60 um apart: about 6 ps of wire a stage.
+set repeater_pitch 60.0
+proc ::partition_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "cobia_part"} {
+      set box [$inst getBBox]
+      set m [[ord::get_db_block] getDbUnitsPerMicron]
+      lappend boxes [list [expr {[$box xMin] / double($m)}] [expr {[$box yMin] / double($m)}] \
+        [expr {[$box xMax] / double($m)}] [expr {[$box yMax] / double($m)}]]
+    }
+  }
+  return $boxes
+}
+# true if the straight segment from a to b crosses no partition
+proc ::segment_clear {boxes ax ay bx by} {
+  set steps [expr {max(1, int(ceil((abs($bx - $ax) + abs($by - $ay)) / 2.0)))}]
+  for {set i 0} {$i <= $steps} {incr i} {
+    set x [expr {$ax + ($bx - $ax) * $i / double($steps)}]
+    set y [expr {$ay + ($by - $ay) * $i / double($steps)}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc ::inst_centre {inst} {
+  set box [$inst getBBox]
+  set m [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $m}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $m}]]
+}
+set boxes [::partition_boxes]
+set repeater_count 0
+set repeated_loads 0
+set net_names [lsort -unique [lmap net [concat $trunk_nets $row_nets $repeated_nets] {$net getName}]]
+foreach net_name $net_names {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [::inst_centre $driver] dx dy
+  set index 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [::inst_centre [$iterm getInst]] lx ly
+    set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    set count [expr {int(ceil($length / $repeater_pitch)) - 1}]
+    if {$count < 1} {
+      continue
+    }
+    # through the corner whose two legs cross no partition: along the driver's channel first, or along
+    # the driver's strip or spine first
+    if {[::segment_clear $boxes $dx $dy $lx $dy] && [::segment_clear $boxes $lx $dy $lx $ly]} {
+      set corner [list $lx $dy]
+    } elseif {[::segment_clear $boxes $dx $dy $dx $ly] && [::segment_clear $boxes $dx $ly $lx $ly]} {
+      set corner [list $dx $ly]
+    } else {
+      utl::warn FLW 49 "[$net getName] to [[$iterm getInst] getName]: no path of two legs clear of the partitions; repeaters on the straight line"
+      set corner [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+    }
+    lassign $corner cx cy
+    set first [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    $iterm disconnect
+    set input $net
+    for {set r 1} {$r <= $count} {incr r} {
+      set along [expr {$length * $r / double($count + 1)}]
+      if {$along <= $first} {
+        set f [expr {$first > 0 ? $along / $first : 0}]
+        set x [expr {$dx + ($cx - $dx) * $f}]
+        set y [expr {$dy + ($cy - $dy) * $f}]
+      } else {
+        set f [expr {($along - $first) / ($length - $first)}]
+        set x [expr {$cx + ($lx - $cx) * $f}]
+        set y [expr {$cy + ($ly - $cy) * $f}]
+      }
+      set output [new_clock_net [$net getName]_rep_${index}_$r]
+      new_buffer $zone_master [$net getName]_rep_${index}_$r $x $y $input $output
+      set input $output
+      incr repeater_count
+    }
+    $iterm connect $input
+    incr repeated_loads
+    incr index
+  }
+}
+utl::info FLW 50 "top clock: $repeater_count repeaters on $repeated_loads loads at a pitch of $repeater_pitch um"
+
 utl::info FLW 23 [format "top clock: partition insertion %.0f ps, %d chain buffers a row, %s taps by row" $partition_insertion $links \
   [lmap row [dict keys $chain_rows] {llength [lindex [dict get $chain_rows $row] 2]}]]
 

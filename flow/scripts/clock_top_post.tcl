@@ -4,7 +4,7 @@
 # row's registers, behind clock gates too, matches the row's partition clock pins plus the partition's
 # insertion delay at the slow corner. Each is set twice, since the first step uses an assumed buffer
 # delay.
-global chain_rows balance_rows partition_insertion chain_master held_clock_insts
+global chain_rows balance_rows partition_insertion chain_master held_clock_insts early_taps
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 
@@ -184,19 +184,56 @@ proc tap_means {} {
   return $means
 }
 
+# Links ahead of every partition clock pin buffer, added when a row's register chain is down to one
+# link and its latest tap is still after the target: the taps furthest from the spine then set the
+# target, and every partition pin waits for them by the same number of links, so the rows stay alike.
+proc delay_partition_pins {change} {
+  set block [ord::get_db_block]
+  set step [incr ::chain_changes]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_(u_part\d+)$} [$inst getName] -> part]} {
+      continue
+    }
+    set input [input_iterm $inst]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$inst getLocation] x y
+    for {set link 0} {$link < $change} {incr link} {
+      set output [odb::dbNet_create $block clk_pin_delay_${part}_${step}_$link]
+      $output setSigType CLOCK
+      set buffer [odb::dbInst_create $block $::chain_master clkbuf_pin_delay_${part}_${step}_$link]
+      [input_iterm $buffer] connect $net
+      [output_iterm $buffer] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    $input connect $net
+  }
+}
+set pin_links 0
 foreach pass {1 2} {
   set means [tap_means]
+  set pin_change 0
   dict for {row entry} $chain_rows {
     lassign $entry chain group_net taps
     set target [expr {[pin_arrival $row] + $partition_insertion}]
-    # a tap whose sinks are no registers of clk (a clock gate's only register elsewhere) has no mean
+    # a tap whose sinks are no registers of clk (a clock gate's only register elsewhere) has no mean;
+    # the clock gates' taps are fed ahead of the chain (clock_top.tcl) and do not set it
     set latest [tcl::mathfunc::max {*}[lmap tap $taps {
-      expr {[dict exists $means [[lindex $tap 0] getName]] ? [dict get $means [[lindex $tap 0] getName]] : [continue]}
+      set name [[lindex $tap 0] getName]
+      expr {[dict exists $means $name] && ![dict exists $early_taps $name] ? [dict get $means $name] : [continue]}
     }]]
-    set change [expr {round(($target - $latest) / $chain_delay_ps)}]
-    set change [expr {max($change, 1 - [llength $chain])}]
+    set wanted [expr {round(($target - $latest) / $chain_delay_ps)}]
+    set change [expr {max($wanted, 1 - [llength $chain])}]
+    set pin_change [expr {max($pin_change, $change - $wanted)}]
     dict set chain_rows $row [list [change_chain $chain $group_net $change clkbuf_chain_${row}] $group_net $taps]
     utl::info FLW 29 [format "pass %d, row %d: latest tap %.0f ps against %.0f ps, chain changed by %d" $pass $row $latest $target $change]
+  }
+  if {$pin_change > 0} {
+    delay_partition_pins $pin_change
+    incr pin_links $pin_change
+    utl::info FLW 53 "pass $pass: $pin_change links added ahead of every partition clock pin buffer"
   }
   settle
   set means [tap_means]
@@ -230,6 +267,70 @@ dict for {row entry} $chain_rows {
   utl::info FLW 40 [format "row %d: %d of %d taps from %.0f to %.0f ps off the target" $row [llength $offsets] \
     [llength [lindex $entry 2]] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
+# the same taps at the fast corner, against the row's partition clock pins plus the partition's
+# insertion delay in its fast view
+set view [open [lindex $::env(FAST_BLOCK_LIBS) 0]]
+set text [read $view]
+close $view
+set pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+foreach bound {min max} {
+  if {![regexp "timing_type : $bound$pattern" $text -> fast_bound($bound)]} {
+    error "clock_top_post: no ${bound}_clock_tree_path in [lindex $::env(FAST_BLOCK_LIBS) 0]"
+  }
+}
+set fast_insertion [expr {($fast_bound(min) + $fast_bound(max)) / 2}]
+proc fast_pin_arrival {row} {
+  set sum 0.0
+  foreach index [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+    set vertex [lindex [[sta::find_pin u_part$index/clk] vertices] 0]
+    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk fast] * 1e12 / 2}]
+  }
+  return $sum
+}
+set ::tap_memo {}
+set fast_sums {}
+set fast_counts {}
+dict for {pin corners} [dict get [::clock_arrival::latencies cobia_part] clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set tap [tap_of [$iterm getNet]]
+  if {$tap eq ""} {
+    continue
+  }
+  dict incr fast_counts $tap
+  dict set fast_sums $tap [expr {([dict exists $fast_sums $tap] ? [dict get $fast_sums $tap] : 0.0) + [dict get $corners fast] * 1e12}]
+}
+dict for {row entry} $chain_rows {
+  set target [expr {[fast_pin_arrival $row] + $fast_insertion}]
+  set offsets [lmap tap [lindex $entry 2] {
+    set name [[lindex $tap 0] getName]
+    expr {[dict exists $fast_sums $name] ? [dict get $fast_sums $name] / [dict get $fast_counts $name] - $target : [continue]}
+  }]
+  utl::info FLW 51 [format "row %d, fast: partition clock pins at %.0f ps, %d taps from %.0f to %.0f ps off the target" $row \
+    [fast_pin_arrival $row] [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+# each tap: place, registers, links, and its registers' offset from the row's target at both corners
+set means [tap_means]
+dict for {row entry} $chain_rows {
+  set target [expr {[pin_arrival $row] + $partition_insertion}]
+  set fast_target [expr {[fast_pin_arrival $row] + $fast_insertion}]
+  foreach tap [lindex $entry 2] {
+    set first [lindex $tap 0]
+    set name [$first getName]
+    if {![dict exists $means $name] || ![dict exists $fast_sums $name]} {
+      continue
+    }
+    lassign [$first getLocation] x y
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::info FLW 52 [format "%s%s at %.0f %.0f: %d registers, %d links, slow %+.0f ps, fast %+.0f ps" $name \
+      [expr {[dict exists $early_taps $name] ? " (gate)" : ""}] [expr {$x / double($micron)}] [expr {$y / double($micron)}] \
+      [dict get $fast_counts $name] [expr {[llength $tap] > 2 ? [llength [lindex $tap 2]] - 1 : 0}] \
+      [expr {[dict get $means $name] - $target}] [expr {[dict get $fast_sums $name] / [dict get $fast_counts $name] - $fast_target}]]
+  }
+}
+
 foreach corner {slow fast} {
   set low 1e9
   set high -1e9
