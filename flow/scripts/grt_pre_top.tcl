@@ -29,3 +29,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 46 "global route: $ndr_nets nets lose their non-default rule"
+
+# resources of the top's upper layers
+# The top's cells have their pins on M1 to M3, so the 15% that fastroute.tcl holds back for pin access
+# serves M4 to M7 only as margin. The global route's overflow lies in one place, the west strip at 350 to
+# 450 um and the edge of u_part2 beside it, by one or two tracks a gcell; with 5% held back on M4 to M7
+# it fell from 3,130 to 1,570 and setup from -826.6 to -331.5 ps (grt-top-25 against grt-top-30).
+set_global_routing_layer_adjustment M4-M7 0.05
+utl::info FLW 55 "global route: 5% of M4 to M7 held back"
