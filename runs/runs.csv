@@ -50,3 +50,15 @@ place-top-20,d7da214,cobia_prs,detailed placement,-275.0,-25616,not run,not run,
 cts-top-20,d7da214,cobia_prs,clock tree,-472.4,,+2.4,not run,not run,,taps of rows 0 and 1 up to 165 and 231 ps after their target; registers 968 to 1384 ps at SS and 567 to 855 ps at FF; 15179 hold buffers (runs/top_frozen.rst)
 grt-top-20,d7da214,cobia_prs,global route (15 extra iterations),-1429.6 (global route),,-399.8 (global route),18447 in the router's final table,not run,,wirelength-driven placement on the routed partition's views; west strip at 350 to 450 um and M6 over the partitions beside it (runs/top_frozen.rst)
 place-top-21,not committed (one timing-driven reweighting),cobia_prs,detailed placement (failed with DPL-0036),not reached,,not run,not run,not run,,global placement converged in 54 s; legalization failed on 3746 cells after 13 min (runs/top_frozen.rst)
+place-top-22,d418db5,cobia_prs,detailed placement,-275.0,-25616,not run,not run,not run,,rebuilt from synthesis at 8 threads; repeats place-top-20 exactly (runs/top_frozen.rst)
+cts-top-22,not committed (40 um repeaters of the smallest clock buffer),cobia_prs,clock tree (stopped in its tap report),not reached,,not reached,not run,not run,,partition clock pins at 907 to 928 ps; every row chain down to one link and the furthest taps 75 to 134 ps late (runs/top_frozen.rst)
+cts-top-24,not committed (clock gates fed from the row net),cobia_prs,clock tree,-489.8,-194417,-39.3,not run,not run,,taps -11 to +107 ps at SS and -22 to +63 ps at FF (table bus gate of row 1 late); 5907 hold buffers (runs/top_frozen.rst)
+grt-top-24,not committed,cobia_prs,global route (15 extra iterations),-876.4 (global route),-115332,-137.2 (global route),2788 in the router's final table,not run,,on cts-top-24 (runs/top_frozen.rst)
+cts-top-25,d418db5,cobia_prs,clock tree,-492.6,-108955,-41.1,not run,not run,,repeated clock wires; clock gates fed from the trunk; two links ahead of every partition clock pin; taps -6 to +23 ps at SS and -13 to +16 ps at FF; 5483 hold buffers (runs/top_frozen.rst)
+grt-top-25,d418db5,cobia_prs,global route (15 extra iterations),-826.6 (global route),-63382,-53.5 (global route),3130 in the router's final table,not run,,west strip at 350 to 450 um and the edge of u_part2 beside it (runs/top_frozen.rst)
+place-top-26,not committed (PLACE_DENSITY 0.45),cobia_prs,global placement (failed with GPL-0305),not reached,,not run,not run,not run,,overflow held at 0.37 for about 3250 iterations (runs/top_frozen.rst)
+place-top-27,not committed (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 2),cobia_prs,global placement (stopped),not reached,,not run,not run,not run,,overflow 0.72 and climbing after 1430 iterations (runs/top_frozen.rst)
+place-top-28,not committed (PLACE_DENSITY 0.52),cobia_prs,global placement (stopped),not reached,,not run,not run,not run,,overflow 0.63 and climbing after 1290 iterations (runs/top_frozen.rst)
+place-top-29,not committed (west strip spread before detailed placement),cobia_prs,detailed placement,-462.2,-43858,not run,not run,not run,,10218 cells moved by 46.9 um on average (runs/top_frozen.rst)
+cts-top-29,not committed,cobia_prs,clock tree,-700.7,-252202,-106.3,not run,not run,,hold repair stuck at u_port_in.part_root[22]/SI (runs/top_frozen.rst)
+grt-top-29,not committed,cobia_prs,global route (15 extra iterations),-1221.2 (global route),-136812,-127.4 (global route),11192 in the router's final table,not run,,overflow at 150 and 350 to 500 um of the west strip and 5486 on M6; the spread was removed (runs/top_frozen.rst)

@@ -119,7 +119,9 @@ signoff/pending:
 - levels: the partition's own run is OPEN (its drop);
 - record: the run was not repeated with ``--record``.
 
-The worst path of each mode and corner is in runs/worst_paths_top3.rst.
+The worst paths of this run were tabled in a file that has since been removed: its generator took
+the first path of each timing report, which for the top was a max_delay group's, not the worst
+(runs/top_frozen.rst, Sign-off run).
 
 Own measurements at the top
 ===========================
@@ -206,5 +208,5 @@ and a drop probe ran beside it. It repeated every figure of
    SIGNOFF FAIL cobia_prs (not signed off): 21 passed; failed: record; open: routing, ir, drc, lvs,
    slack, clocks, electrical, levels
 
-The row is removed from signoff/pending. The worst paths of this run and of
-the partition's ``signoff-part-4`` are in runs/worst_paths_top3.rst.
+The row is removed from signoff/pending. The table of this run's worst paths was removed later,
+since its setup rows for the top were a max_delay group's first paths, not the worst.

@@ -2,9 +2,9 @@
 # usage: scripts/worst_paths.py SIGNOFF_OUT... --out FILE [--title TEXT]
 # Writes a reStructuredText table of the worst setup and hold path of each mode and corner of a sign-off
 # run, read from its timing reports (timing/MODE/CORNER/setup.rpt and hold.rpt). Each path is the first
-# in its report, which the sign-off command sorts by slack. A report that is missing or has no path
-# stops the script.
+# one of least slack in its report. A report that is missing or has no whole path stops the script.
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -14,13 +14,22 @@ CORNERS = ("SS", "TT", "FF")
 
 
 def first_path(report):
+    # A report holds one group after another (the clock's paths, then each max_delay group), each sorted
+    # by slack, so the worst path is the one of least slack among the groups' first paths.
     text = report.read_text()
-    start = re.search(r"^Startpoint: (\S+)", text, re.M)
-    end = re.search(r"^Endpoint: (\S+)", text, re.M)
-    slack = re.search(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", text, re.M)
-    if not (start and end and slack):
+    worst = None
+    for block in re.split(r"^(?=Startpoint: )", text, flags=re.M):
+        start = re.search(r"^Startpoint: (\S+)", block, re.M)
+        end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        slack = re.search(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not (start and end and slack):
+            continue
+        path = (start.group(1), end.group(1), float(slack.group(1)) * 1000.0)
+        if worst is None or path[2] < worst[2]:
+            worst = path
+    if worst is None:
         raise SystemExit(f"worst_paths: no whole path in {report}")
-    return start.group(1), end.group(1), float(slack.group(1)) * 1000.0
+    return worst
 
 
 def main():
@@ -38,7 +47,8 @@ def main():
         "",
     ]
     for run in args.runs:
-        level = run.name
+        # the design's name from the run's report, since a run may have its own folder (--out)
+        level = json.loads((run / "report.json").read_text())["name"]
         lines += [level, "=" * len(level), "", ".. list-table::", "   :header-rows: 1", ""]
         lines += ["   * - mode, corner, check", "     - start", "     - end", "     - slack (ps)"]
         for mode in MODES:

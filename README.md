@@ -13,10 +13,10 @@ is built on ASAP7 with OpenROAD-flow-scripts at 1.0625 GHz (941 ps).
 
 The routed partition: the 14 SRAM macros (blue) in their columns, with the
 logic channels between them and the pins (red) on the west, east and north
-edges. The routed top at the old outline (final-top-16) is in
-runs/pictures/cobia_prs_routed.png, with top wires spilling over the west
-partitions beside rows 1 and 2; the top at the frozen outline after global
-route, with its pins, is in runs/pictures/cobia_prs_frozen_grt.png.
+edges. The top at the frozen outline, routed with its violations left (route-top-30), is in
+runs/pictures/cobia_prs_frozen_routed.png: its top wires spill over the edge of
+`u_part2` beside the west strip between 350 and 450 um. The routed top at the old
+outline (final-top-16) is in runs/pictures/cobia_prs_routed.png.
 
 Status: the partition is signed off; the top is not. The RTL is frozen at
 `0d5952a` (specification, section RTL freeze), with the outline that 53%
@@ -25,22 +25,19 @@ frozen outline (`part-outline-3` and its hold ECO `eco-part-10`, flow of
 `91af32a`), gives `SIGNOFF PASS cobia_part` in run `signoff-part-7` (commit
 `3d06887`), with a static drop of 0.40% on each rail. Its own measurements
 miss the port-register skew at SS (51.9 ps against 47) and the correlation
-(56.3% against 90%). The top has a GDS and a whole sign-off run only at the
-outline before the freeze (`final-top-16`, commit `51579a9`, runs
-`signoff-top-2` and `signoff-top-3`), routed dirty on the first pass's
-partition, so routing, DRC, LVS, slack, electrical rules, clocks and static
-drop stay open there. At the frozen outline the top has been taken through
-global route only, and it overflows in the west strip beside the bottom of
-row 1, where about 8,000 hold buffers of the header inputs stand: 5,267 with
-a timing-driven placement on the partition's global-route views (`grt-top-17`,
-commit `c3a3588`), and 18,447 with the committed wirelength-driven placement
-on the routed partition's views (`grt-top-20`, commit `d7da214`), since the
-timing-driven one diverged there. It has not been detail-routed. Records:
+(56.3% against 90%). The top at the frozen outline now has a GDS and a whole
+sign-off run: its clock taps are balanced at both corners (commit `d418db5`),
+its global route keeps 1,570 overflow in one place, the west strip at 350 to
+450 um where the tenant select stands (`grt-top-30`, commit `f35fd34`), and it
+was detail-routed with the flow's bound of two iterations, leaving 11,215
+violations, 80% of them there (`route-top-30`). The sign-off run on it
+(`signoff-top-4`) passes the static drop (1.91% on each rail), equivalence,
+RTL, gate simulation, power and the rest, and leaves routing, DRC, LVS,
+slack, electrical rules and clocks open. Records:
 runs/partition_grid.rst, runs/top_frozen.rst, runs/top_signoff.rst,
 runs/top_grid.rst, runs/first_pass.rst, runs/top_route.rst,
-runs/spine_route.rst, runs/worst_paths.rst (the partition's `signoff-part-7`) and
-runs/worst_paths_top3.rst (the top's `signoff-top-3`). Each figure below names the run and the
-commit that gave it.
+runs/spine_route.rst, runs/worst_paths.rst (the partition's `signoff-part-7` and the
+top's `signoff-top-4`). Each figure below names the run and the commit that gave it.
 
 ## Targets and results
 
@@ -74,43 +71,46 @@ typical-only views and are estimates.
 | bridge hold rule | specification, APB crossing | 234 hold pulses, each seen by pclk (`make check-hold-rule`) | `08d1a00` |
 | no control output unknown after reset | four-state simulation | passes (`make check-reset-x`) | `0d5952a` |
 | channels between partitions | at most 12 um | 11.904 um | flow/cobia_prs/config.mk |
-| top setup, placement, frozen outline | zero at the 95 ps margin | -228.5 ps (miss) | place-top-17, `c3a3588` (runs/top_frozen.rst) |
-| top setup, clock tree, frozen outline | zero at the 57 ps margin | -496.8 ps; hold -14.3 ps after 12,363 hold buffers (miss) | cts-top-17, `c3a3588` |
-| top global route, frozen outline | no overflow | 5,267 in the router's final table after 15 iterations (miss); setup -695.6 ps, hold -152.8 ps on its parasitics, unrepaired | grt-top-17, `c3a3588` |
-| top global route, frozen outline, committed flow | no overflow | 18,447 (miss); setup -1,429.6 ps, hold -399.8 ps; placement -275.0 ps, clock tree -472.4 ps and hold +2.4 ps after 15,179 hold buffers | grt-top-20, `d7da214` |
-| top global route, old outline | no overflow | 8,569 (miss) | `make route-top`, `7d95ed3` (route-top-14) |
-| top detailed route | no violations | 51,508 violations after its first iteration (miss); stopped in the second, which would have taken about 48 minutes | same |
-| top detailed route, two iterations | no violations | 24,295 (miss) | route-top-16, `3d7e19a` |
-| top sign-off | SIGNOFF PASS | FAIL: open routing, drc, lvs, ir, slack, clocks, electrical, levels; record failed only on its stale pending row, now removed | signoff-top-3 with `--record` on final-top-16 (runs/top_signoff.rst) |
-| top setup and hold at sign-off | at least 0 | setup -642.2 ps SS; hold -140.5 ps SS, -133.9 ps FF (miss) | same |
-| top static drop | at most 2.5% a rail | 10.17% VDD, 6.75% VSS (miss); 1.61% and 1.53% in a probe of the grid of `4faafd6` on a copy of final-top-16 | signoff-top-2; runs/top_grid.rst |
-| flat timing across the levels | at least 0 | func SS setup -642.2, hold -153.7 ps; func FF hold -180.9 ps (miss) | `make flat-timing`, `3dfa3fd` |
-| top scan shift | every chain | 17 of 17 chains, 44,326 flops | `make check-scan-shift-top`, final-top-16 |
-| top SLVT share, channels | at most 32%; at most 12 um | 8.1%; 11.904 um | final-top-16 |
-| top port-register skew | 47 ps from the mean | 101.2 ps SS, 117.8 ps FF (miss) | `make port-skew-top-SS`, final-top-16 |
-| top global-route against extracted slack | 90% within 20 ps | 44.7% (miss) | `make correlation-top`, final-top-16 |
+| top setup, placement | zero at the 95 ps margin | -275.0 ps (miss) | place-top-22, `d418db5` (runs/top_frozen.rst) |
+| top clock tree | zero at the 57 ps margin | -492.6 ps (miss); hold -41.1 ps after 5,483 hold buffers; taps -6 to +23 ps of their target at SS, -13 to +16 ps at FF | cts-top-25, `d418db5` |
+| top global route | no overflow; zero at the 29 ps margin | 1,570 overflow (miss), all at the west strip's tenant select; setup -331.5 ps, hold -56.7 ps on its parasitics, unrepaired | grt-top-30, `f35fd34` |
+| top detailed route | no violations | 11,215 after the flow's two bounded iterations (miss), 7,260 of them in the west strip at 350 to 450 um | route-top-30, `f35fd34` |
+| top GDS | written | 6_final.gds with the eight partition GDS merged | same |
+| top sign-off | SIGNOFF PASS | FAIL: open routing, drc, lvs, slack, clocks, electrical; ir and levels failed only on their stale pending rows, now removed; equivalence, RTL, gate simulation, static drop and 15 more pass | signoff-top-4 with `--record` on route-top-30 (runs/top_frozen.rst) |
+| top setup and hold at sign-off | at least 0 | setup -404.3 ps SS, -137.9 ps TT, met at FF; hold -89.9 ps SS, -54.7 ps FF (miss) | same |
+| top slew at sign-off | at most 0.32 ns | 1,203 pins over at SS, 41 at FF (miss) | same |
+| top static drop | at most 2.5% a rail | 1.91% VDD, 1.91% VSS | same |
+| top LVS | no short | 284 shorts from the unfinished route (miss) | same |
+| flat timing across the levels | at least 0 | func SS setup -404.3, hold -91.0 ps; func FF setup +5.4, hold -62.5 ps; shift SS hold -61.0 ps, shift FF hold -47.3 ps; setup met in shift (miss) | `make flat-timing` on route-top-30 |
+| top scan shift | every chain | 17 of 17 chains, 44,326 flops | `make check-scan-shift-top` on route-top-30 |
+| top SLVT share, channels | at most 32%; at most 12 um | 12.5%; 11.904 um | `make slvt-share-top`, `make channel-widths` on route-top-30 |
+| top port-register skew | 47 ps from the mean | 70.2 ps SS, 50.6 ps FF (miss) | `make port-skew-top-SS`, `-FF` on route-top-30 |
+| top global-route against extracted slack | 90% within 20 ps | 19.7% (miss), global route 46.1 ps optimistic on average | `make correlation-top`, grt-top-30 against route-top-30 |
+| top at the old outline | SIGNOFF PASS | FAIL, with setup -642.2 ps, static drop 10.17%, 24,295 route violations | signoff-top-3 on final-top-16, `51579a9` (runs/top_signoff.rst) |
 
 ## What is open
 
-- The top at the frozen outline, built only to global route (`grt-top-17`
-  and `grt-top-20`, runs/top_frozen.rst). Its overflow (5,267 and 18,447)
-  lies in the west strip between 350 and 450 um and on M6 over the west
-  partitions beside it. The timing-driven top placement, the better of the
-  two, diverged on the routed partition's views, so the committed flow
-  places the top wirelength-driven. The strip there
-  is 65% full, and about 8,000 hold buffers of the header inputs stand along
-  the strip, because the input registers are clocked after the registers'
-  mean from which the input budgets count. The next step is a tap balance
-  that holds at both corners. No detailed route, GDS, sign-off run, flat
-  timing or own measurement exists for it.
-- The top's static drop: 10.17% and 6.75% at the old outline; the grid of
-  `4faafd6`, which the frozen-outline floorplan carries, is judged only by a
-  probe (1.61% and 1.53%, runs/top_grid.rst).
-- Top timing: setup -497 ps at the clock tree and -696 ps at global route at
-  the frozen outline; the top's port-register skew about 100 ps at the old
-  outline.
-- The stage margins (the partition's placement, every stage of the top), the
-  correlation at both levels, and the partition's port-register skew at SS
+- The top's global route keeps 1,570 overflow, all of it at the west strip
+  between 350 and 450 um and the edge of `u_part2` beside it (`grt-top-30`,
+  runs/top_frozen.rst). There 618 nets cross one line of the 12 um strip
+  vertically, 381 of them the tenant select's own, so the detailed route
+  leaves 11,215 violations, 80% of them there, and LVS 284 shorts. The
+  next step is room for the tenant select beside the strip (for instance a
+  region of its own at the mouth of the row channel) or its vertical runs on
+  M7 over the west partition. A lower placement density, cell padding and a
+  spread along the strip were tried and withdrawn (runs/top_frozen.rst).
+  Until the route converges, detailed routing stays bounded to two
+  iterations.
+- Top timing: setup -404.3 ps at SS at sign-off, from the tenant table to the
+  far ports' root registers, and every stage margin of the top; hold -89.9
+  ps at SS and -54.7 ps at FF. The header inputs need about 65 ps of hold
+  delay at FF from the derates on the top's clock latency alone, which the
+  tree's latency (partition pins at about 410 ps at FF) sets.
+- Top clocks: port-register skew 70.2 ps at SS and 50.6 ps at FF against 47;
+  the table bus registers of row 3 sit up to 226 ps from the partition
+  registers they meet.
+- The stage margins of the partition's placement, the correlation at both
+  levels (56.3% and 19.7%), and the partition's port-register skew at SS
   (51.9 ps against 47).
 - Per-layer R and C (flow/rc/layer_rc.tcl) stay those fitted on the first
   pass's routed partition. A refit on the rebuilt partition differs by at
