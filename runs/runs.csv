@@ -62,3 +62,6 @@ place-top-28,not committed (PLACE_DENSITY 0.52),cobia_prs,global placement (stop
 place-top-29,not committed (west strip spread before detailed placement),cobia_prs,detailed placement,-462.2,-43858,not run,not run,not run,,10218 cells moved by 46.9 um on average (runs/top_frozen.rst)
 cts-top-29,not committed,cobia_prs,clock tree,-700.7,-252202,-106.3,not run,not run,,hold repair stuck at u_port_in.part_root[22]/SI (runs/top_frozen.rst)
 grt-top-29,not committed,cobia_prs,global route (15 extra iterations),-1221.2 (global route),-136812,-127.4 (global route),11192 in the router's final table,not run,,overflow at 150 and 350 to 500 um of the west strip and 5486 on M6; the spread was removed (runs/top_frozen.rst)
+grt-top-30,f35fd34,cobia_prs,global route (15 extra iterations),-331.5 (global route),-42376,-56.7 (global route),1570 in the router's final table,not run,,5% of M4 to M7 held back on cts-top-25; all of it at the west strip's tenant select (runs/top_frozen.rst)
+route-top-30,f35fd34,cobia_prs,GDS (detailed route bounded to two iterations),-404.3 (sign-off),,-89.9 (sign-off),1570 before detailed route,11215 after the route; 284 shorts,5799,68 min of detailed route at 8 threads; 80% of the violations at the west strip between 350 and 450 um (runs/top_frozen.rst)
+signoff-top-4,f35fd34,cobia_prs,sign-off run with --record,-404.3,,-89.9 SS / -54.7 FF,,11215 route violations; 17 of 20 drc items fail,5799,SIGNOFF FAIL: 21 passed; ir (1.91%) and levels failed only on stale pending rows; open routing drc lvs slack clocks electrical (runs/top_frozen.rst)

@@ -400,6 +400,16 @@ database:
      - 17 chains, 44,326 flops, every pattern bit through, about 50 minutes
        (pass)
 
+Repeatability
+=============
+
+Runs 22 to 30 were made by hand from the committed scripts, in variants of
+the build folder, at 8 threads for synthesis, placement and ``cts-top-24``,
+6 for ``cts-top-25`` and the global routes, and 8 for the detailed route;
+``make`` runs the same stages at ``NUM_CORES`` (4 unless given), so a rebuild
+at another thread count may differ in detail. ``place-top-22`` repeated
+``place-top-20`` exactly.
+
 Not run
 =======
 
