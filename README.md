@@ -31,9 +31,12 @@ its global route keeps 1,570 overflow in one place, the west strip at 350 to
 450 um where the tenant select stands (`grt-top-30`, commit `f35fd34`), and it
 was detail-routed with the flow's bound of two iterations, leaving 11,215
 violations, 80% of them there (`route-top-30`). The sign-off run on it
-(`signoff-top-4`) passes the static drop (1.91% on each rail), equivalence,
-RTL, gate simulation, power and the rest, and leaves routing, DRC, LVS,
-slack, electrical rules and clocks open. Records:
+(`signoff-top-4`) passes 21 checks, among them equivalence, RTL, gate
+simulation and power, reads a static drop of 1.91% on each rail against 2.5%,
+and leaves routing, DRC, LVS, slack, electrical rules and clocks open. With
+that the first full pass stands at both levels: each has a GDS and a whole
+sign-off run whose every failure is listed in signoff/pending, and the
+project's own checks have run on each. Records:
 runs/partition_grid.rst, runs/top_frozen.rst, runs/top_signoff.rst,
 runs/top_grid.rst, runs/first_pass.rst, runs/top_route.rst,
 runs/spine_route.rst, runs/worst_paths.rst (the partition's `signoff-part-7` and the
@@ -76,7 +79,7 @@ typical-only views and are estimates.
 | top global route | no overflow; zero at the 29 ps margin | 1,570 overflow (miss), all at the west strip's tenant select; setup -331.5 ps, hold -56.7 ps on its parasitics, unrepaired | grt-top-30, `f35fd34` |
 | top detailed route | no violations | 11,215 after the flow's two bounded iterations (miss), 7,260 of them in the west strip at 350 to 450 um | route-top-30, `f35fd34` |
 | top GDS | written | 6_final.gds with the eight partition GDS merged | same |
-| top sign-off | SIGNOFF PASS | FAIL: open routing, drc, lvs, slack, clocks, electrical; ir and levels failed only on their stale pending rows, now removed; equivalence, RTL, gate simulation, static drop and 15 more pass | signoff-top-4 with `--record` on route-top-30 (runs/top_frozen.rst) |
+| top sign-off | SIGNOFF PASS | FAIL: 21 checks pass (equivalence, RTL, gate simulation, power among them); open routing, drc, lvs, slack, clocks, electrical; ir and levels failed only on their stale pending rows, now removed | signoff-top-4 with `--record` on route-top-30 (runs/top_frozen.rst) |
 | top setup and hold at sign-off | at least 0 | setup -404.3 ps SS, -137.9 ps TT, met at FF; hold -89.9 ps SS, -54.7 ps FF (miss) | same |
 | top slew at sign-off | at most 0.32 ns | 1,203 pins over at SS, 41 at FF (miss) | same |
 | top static drop | at most 2.5% a rail | 1.91% VDD, 1.91% VSS | same |
