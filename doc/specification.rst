@@ -652,6 +652,19 @@ are clocked at the middle of the earliest and latest partition register that
 the slow view gives. The tree builder grows the trees below the register
 chains and the clock gates.
 
+The registers of each row are cut into taps of at most 40 um along their
+strip, band or spine part, each with a zone buffer for its strip or band and
+a delay chain of its own that brings the tap's registers to the row's target.
+Each load of the trunk, row, register-group and zone nets more than 60 um
+from its driver is reached over a branch of repeaters 60 um apart, so that
+every tap's delay is mostly buffers and a balance made at the slow corner
+holds at the fast one. The clock gates' taps are fed from the row's trunk
+buffer ahead of the row's chains, and they do not set the row's register
+chain. When a row's register chain is down to one link and its latest tap is
+still after the target, every partition clock pin buffer gets the same
+number of links ahead of it. The hold repair of the top's clock tree stage
+may use the kit's hold buffers.
+
 A partition obstructs M2 to M6, so no horizontal top wire crosses one. During
 global placement each register of the east partition's input bus is held in
 the channel band below its row and each register of the west partition's
