@@ -314,8 +314,8 @@ route took 68 minutes and 18.9 GB:
    4334 Lef58EolKeepOut   3140 Short   1480 Metal Spacing   899 Lef58SpacingEndOfLine
     768 Lef58CutSpacingTable   438 Recheck   155 Cut Short   1 Corner Spacing
 
-Of the 11,215, 7,260 lie in the west strip between 350 and 450 um and about
-1,700 over the edge of ``u_part2`` beside it, the place of the global route's
+Of the 11,215, 7,260 lie in the west strip between 350 and 450 um and 1,645
+over the edge of ``u_part2`` beside it (x 12.1 to 40 um), the place of the global route's
 overflow; the rest are spread thinly. The flow's own static drop estimate of
 the finished top is 0.82% on VDD and 1.11% on VSS. The finish stage wrote
 ``6_final.gds`` (133 MB) with the eight partition GDS merged.
@@ -357,8 +357,9 @@ nothing fails under any more (the levels check reads the partition's passing
 run), and both rows are removed. The clocks check reads a port-register skew
 of 65.7 ps at SS, 60.7 at TT and 58.3 at FF against 47, and a clock slew of
 312.8 ps at TT on 211 pins behind the tenant table's clock gates. The drc
-check ran on 512 of the die's 2,556 windows; its spacing, bend and via
-markers lie at the west strip between 355 and 420 um, and 24,333 markers of
+check ran on 512 of the die's 2,556 windows; 880 of the 1,086 markers of its
+failing spacing, bend and via rules lie at x below 40 um and y 350 to 450 um,
+and 24,333 markers of
 M4.W.3 (an M4 vertical width an even multiple of its minimum), the first at
 (264.38, 509.42) um, were not traced to a cause. The worst setup path runs from
 the tenant table's mode register of entry 10 to the root register of port 7;

@@ -97,7 +97,7 @@ typical-only views and are estimates.
   between 350 and 450 um and the edge of `u_part2` beside it (`grt-top-30`,
   runs/top_frozen.rst). There 618 nets cross one line of the 12 um strip
   vertically, 381 of them the tenant select's own, so the detailed route
-  leaves 11,215 violations, 80% of them there, and LVS 284 shorts. The
+  leaves 11,215 violations, 79% of them there, and LVS finds 284 shorts. The
   next step is room for the tenant select beside the strip (for instance a
   region of its own at the mouth of the row channel) or its vertical runs on
   M7 over the west partition. A lower placement density, cell padding and a
