@@ -247,11 +247,13 @@ The west strip
 The remaining overflow of ``grt-top-25`` lies, as before, at x below 30 um
 and y 350 to 450 um: 1,285 vertical in the west strip and 1,131 horizontal
 over the edge of ``u_part2`` beside it. The strip there holds 5,874 cells on
-753 of 1,210 um2 (62%), among them about 2,700 logic cells of the tenant
-select, 1,113 hold buffers and 483 input buffers, while the whole strip is
-31% full: the wirelength-driven placer puts the tenant table and match
-(``u_port_in.g_entry``, ``g_port``) in the middle of the strip, at its target
-density of 60%. Four changes to the placement were tried and withdrawn:
+753 of 1,210 um2 (62%), among them about 2,700 synthesized logic cells
+(AND-OR and OR-AND cells the most common), 1,113 hold buffers and 483 input
+buffers, while the whole strip is 31% full. The registers of the tenant table
+and match (``u_port_in.g_entry``, ``g_port``) lie between 217 and 480 um of
+the strip, so these logic cells are taken to be mostly the tenant select
+(synthesis is flat, so their names do not say): the wirelength-driven placer
+puts it in the middle of the strip, at its target density of 60%. Four changes to the placement were tried and withdrawn:
 
 - ``PLACE_DENSITY`` 0.45 (``place-top-26``): the global placement diverged
   (GPL-0305) after about 3,250 iterations, its overflow held at 0.37.
@@ -263,9 +265,8 @@ density of 60%. Four changes to the placement were tried and withdrawn:
   placement (``place-top-29``, a hook that moved 10,218 cells by 46.9 um on
   average, each halfway to an even spread): placement -462.2 ps (TNS
   -43,858), and the global route (``grt-top-29``) overflowed 11,192, at 150,
-  350 to 450 and 500 um of the strip and 5,486 on M6. The tenant select's
-  wires, not its cell density, make the demand, and spreading it lengthened
-  them. The hook was removed.
+  350 to 450 and 500 um of the strip and 5,486 on M6. The logic's wires,
+  not its cell density, make the demand, and spreading it lengthened them. The hook was removed.
 
 The upper layers' reserve
 =========================
@@ -290,11 +291,11 @@ leave no horizontal capacity.
 
 A count of the global route's guides of ``grt-top-30`` that cross the line
 y = 400 um on a vertical layer inside the west strip gives 618 nets: 381 of
-them the synthesized tenant select's own nets, 177 its buffer and repair
+them nets of the synthesized logic (anonymous names), 177 buffer and repair
 nets, 24 the ports' root registers, and only a few header and clock nets.
 The strip's 12.6 um hold about 810 vertical tracks on M3, M5 and M7 before
-the reserves and the grid's straps, so the tenant select alone fills most of
-what is left there. The next steps are to give it room beside the strip, for
+the reserves and the grid's straps, so this logic, taken to be mostly the
+tenant select, fills most of what is left there. The next steps are to give it room beside the strip, for
 instance its own region in the row channel at the strip's mouth, or to take
 its vertical runs onto M7 over the west partitions.
 

@@ -96,7 +96,8 @@ typical-only views and are estimates.
 - The top's global route keeps 1,570 overflow, all of it at the west strip
   between 350 and 450 um and the edge of `u_part2` beside it (`grt-top-30`,
   runs/top_frozen.rst). There 618 nets cross one line of the 12 um strip
-  vertically, 381 of them the tenant select's own, so the detailed route
+  vertically, 381 of them nets of the synthesized logic there, taken to be
+  mostly the tenant select (its registers lie beside it), so the detailed route
   leaves 11,215 violations, 79% of them there, and LVS finds 284 shorts. The
   next step is room for the tenant select beside the strip (for instance a
   region of its own at the mouth of the row channel) or its vertical runs on
