@@ -237,7 +237,8 @@ arrival and the capture register's late one each carry the 5% derate on
 about 650 ps of clock latency at FF, and there is no reconvergence credit
 between an input delay's reference pin and the capture register, so each
 input needs about 65 ps of delay besides its hold time and uncertainty. That
-is about two hold buffers per header input, some 4,000 of the 5,483, and it
+is about two hold buffers per header input, by that estimate some 4,000 of
+the 5,483, and it
 follows from the latency of the top's tree (partition pins at about 410 ps
 at FF, plus the partition's insertion), not from its balance.
 
@@ -357,7 +358,9 @@ and 1.53%). The ir and levels checks fail only on their pending rows, which
 nothing fails under any more (the levels check reads the partition's passing
 run), and both rows are removed. The clocks check reads a port-register skew
 of 65.7 ps at SS, 60.7 at TT and 58.3 at FF against 47, and a clock slew of
-312.8 ps at TT on 211 pins behind the tenant table's clock gates. The drc
+312.8 ps at TT on 211 of 5,934 clock pins, the worst that of
+``u_port_in.g_entry[15].mode[0]``, a register behind a tenant table clock
+gate. The drc
 check ran on 512 of the die's 2,556 windows; 880 of the 1,086 markers of its
 failing spacing, bend and via rules lie at x below 40 um and y 350 to 450 um,
 and 24,333 markers of
