@@ -9,7 +9,8 @@ are named by their ``+test`` argument (see the testbench's README). Rows R1 to
 R14 are the first review of the plan, rows S1 to S5 a second one, and rows T1
 to T4 the review of the tenant table's copies, one for each row of partitions
 (specification, Tenant match placement), an architecture change after the RTL
-freeze.
+freeze. Row T5 is the second change after the freeze, the partition's miss
+counter without its clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,15 @@ freeze.
        data, valid, start, hit, 4 tenant and 8 root bits).
      - Corrected in Channel tracks. The channel's share of about 46% stands.
      - the placement check of the crossing registers (FLW-0034)
+   * - T5
+     - medium
+     - The miss counter's clock gate took its enable from ``hdr_hit`` in the
+       same cycle. The input budget leaves half the period at the pin, and the
+       gate's clock pin sees the clock about 190 ps before the registers'
+       mean, so the partition's clock tree stage missed its 57 ps margin by
+       17.7 ps there (part-clock-4).
+     - The miss counter has a register enable and no gate; its count is the
+       same on every cycle. The other counters keep their gates, whose events
+       are registered.
+     - bench runs that read the counters (the sign-off run's bench and
+       mutants), and the partition's clock tree stage in its next build
