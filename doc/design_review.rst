@@ -10,7 +10,8 @@ R14 are the first review of the plan, rows S1 to S5 a second one, and rows T1
 to T4 the review of the tenant table's copies, one for each row of partitions
 (specification, Tenant match placement), an architecture change after the RTL
 freeze. Row T5 is the second change after the freeze, the partition's miss
-counter without its clock gate.
+counter without its clock gate, and row T6 the third, a copy of the core
+reset's last stage for each row of partitions.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,16 @@ counter without its clock gate.
        are registered.
      - bench runs that read the counters (the sign-off run's bench and
        mutants), and the partition's clock tree stage in its next build
+   * - T6
+     - medium
+     - Since the tenant table has a copy for each row and the core reset clears
+       every field of it, one register in the north strip resets about 2,900
+       registers down the whole die in one cycle. In grt-top-35 it reached
+       ``u_tblbus.tbl_sel[7]`` 208.8 ps late and the copies of row 3 up to
+       57.3 ps late at the global route's 29 ps margin.
+     - The reset's last stage has a copy for each row, taken from the first
+       stage on the same edge as the north strip's copy, so that every register
+       leaves reset on the same edge as before. The copies are kept apart in
+       synthesis.
+     - bench runs with resets (``reset_handshake`` among them), the four-state
+       reset simulation (check-reset-x), and the top's next global route

@@ -498,7 +498,11 @@ cycles and ``presetn`` for at least 2 ``pclk`` cycles.
 
 The core reset leaves the ``clk`` synchronizer into a reset pipeline of two
 registers, whose last stage resets the top's ``clk`` registers and the bridge's
-``clk`` half. Each partition takes the first stage and registers it once more,
+``clk`` half. The last stage has five copies: one for the north strip (the
+bridge, the table bus root and the output ports) and one for each row of
+partitions, which resets that row's tenant table copy, write bus stage, input
+port registers and table bus row registers. All five take the first stage on
+the same edge. Each partition takes the first stage and registers it once more,
 so that its reset reaches every partition register, and every clock gate
 enable that includes it, from a register of its own, on the same edge as the
 top's registers. The core enters reset 3 to 5 cycles after
@@ -949,3 +953,9 @@ register enable instead of a clock gate (Clocks), whose reason is the
 partition's clock tree stage in part-clock-4, which missed its margin by
 17.7 ps at that gate's enable from ``hdr_hit`` and no other endpoint. Its
 count is the same on every cycle. It is row T5 of the design review table.
+
+A third change gives the last stage of the core reset a copy for each row of
+partitions (Resets). Its reason is grt-top-35, where the single register in
+the north strip reached the far rows' tenant table copies and table bus
+registers 209 ps late at the global route's margin. Every register is reset on
+the same edge as before. It is row T6 of the design review table.

@@ -1,6 +1,6 @@
 module cobia_port_in (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic [3:0]        row_rst_n,
   input  logic              scan_en,
 
   input  logic [7:0]        hdr_valid,
@@ -35,13 +35,15 @@ module cobia_port_in (
   logic [ROWS-1:0][TENANTS-1:0]       act_valid;
 
   // input registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      part_valid <= 8'h00;
-      part_sop   <= 8'h00;
-    end else begin
-      part_valid <= hdr_valid;
-      part_sop   <= hdr_sop;
+  for (genvar port = 0; port < 8; port++) begin : g_input
+    always_ff @(posedge clk) begin
+      if (!row_rst_n[port / 2]) begin
+        part_valid[port] <= 1'b0;
+        part_sop[port]   <= 1'b0;
+      end else begin
+        part_valid[port] <= hdr_valid[port];
+        part_sop[port]   <= hdr_sop[port];
+      end
     end
   end
 
@@ -72,11 +74,15 @@ module cobia_port_in (
   logic [ROWS-1:0][4:0]  stage_index;
   logic [ROWS-1:0][31:0] stage_wdata;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_write <= '0;
-    end else begin
-      stage_write <= {stage_write[ROWS-2:0], tenant_write};
+  for (genvar row = 0; row < ROWS; row++) begin : g_stage
+    always_ff @(posedge clk) begin
+      if (!row_rst_n[row]) begin
+        stage_write[row] <= 1'b0;
+      end else if (row == 0) begin
+        stage_write[row] <= tenant_write;
+      end else begin
+        stage_write[row] <= stage_write[row-1];
+      end
     end
   end
 
@@ -96,7 +102,7 @@ module cobia_port_in (
       assign write_delay = stage_write[row];
     end else begin : g_delay
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!row_rst_n[row]) begin
           write_delay[ROWS-1-row:1] <= '0;
         end else begin
           write_delay[ROWS-1-row:1] <= write_delay[ROWS-2-row:0];
@@ -120,20 +126,20 @@ module cobia_port_in (
 
       cobia_icg u_key_gate (
         .clk    (clk),
-        .enable (!rst_n || (row_write && stage_index[row] == 5'(2 * entry))),
+        .enable (!row_rst_n[row] || (row_write && stage_index[row] == 5'(2 * entry))),
         .scan_en(scan_en),
         .gclk   (key_clock)
       );
 
       cobia_icg u_act_gate (
         .clk    (clk),
-        .enable (!rst_n || (row_write && stage_index[row] == 5'(2 * entry + 1))),
+        .enable (!row_rst_n[row] || (row_write && stage_index[row] == 5'(2 * entry + 1))),
         .scan_en(scan_en),
         .gclk   (act_clock)
       );
 
       always_ff @(posedge key_clock) begin
-        if (!rst_n) begin
+        if (!row_rst_n[row]) begin
           vlan <= 12'h000;
           mask <= 12'h000;
           mode <= 2'b00;
@@ -145,7 +151,7 @@ module cobia_port_in (
       end
 
       always_ff @(posedge act_clock) begin
-        if (!rst_n) begin
+        if (!row_rst_n[row]) begin
           ports <= 8'h00;
           root  <= 8'h00;
           valid <= 1'b0;

@@ -49,6 +49,7 @@ module cobia_prs (
 );
 
   logic             core_rst_n;
+  logic [3:0]       row_rst_n;
   logic             part_rst_n;
   logic             rst_n_pclk;
   logic             presetn_pclk;
@@ -96,6 +97,7 @@ module cobia_prs (
     .rst_n       (rst_n),
     .presetn     (presetn),
     .core_rst_n  (core_rst_n),
+    .row_rst_n   (row_rst_n),
     .part_rst_n  (part_rst_n),
     .rst_n_pclk  (rst_n_pclk),
     .presetn_pclk(presetn_pclk),
@@ -114,7 +116,7 @@ module cobia_prs (
 
   cobia_port_in u_port_in (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .row_rst_n   (row_rst_n),
     .scan_en     (scan_en),
     .hdr_valid   (hdr_valid),
     .hdr_sop     (hdr_sop),
@@ -166,6 +168,7 @@ module cobia_prs (
   cobia_tblbus u_tblbus (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .row_rst_n    (row_rst_n),
     .scan_en      (scan_en),
     .table_issue  (table_issue),
     .table_select (table_select),

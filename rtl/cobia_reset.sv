@@ -4,6 +4,7 @@ module cobia_reset (
   input  logic       rst_n,
   input  logic       presetn,
   output logic       core_rst_n,
+  output logic [3:0] row_rst_n,
   output logic       part_rst_n,
   output logic       rst_n_pclk,
   output logic       presetn_pclk,
@@ -26,6 +27,15 @@ module cobia_reset (
   always_ff @(posedge clk) begin
     core_stage <= rst_n_clk;
     core_rst_n <= core_stage;
+  end
+
+  // The last stage has a copy for each row of partitions, placed by its row's tenant table copy and
+  // crossing registers, so that no reset path runs the die's height in one cycle. The copies are kept,
+  // since synthesis would merge equal registers.
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    (* keep *) always_ff @(posedge clk) begin
+      row_rst_n[row] <= core_stage;
+    end
   end
 
   // The partitions register their reset once more, so they take it from the stage before.

@@ -1,6 +1,7 @@
 module cobia_tblbus (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [3:0]       row_rst_n,
   input  logic             scan_en,
 
   input  logic             table_issue,
@@ -52,14 +53,6 @@ module cobia_tblbus (
   end
 
   // rows
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tbl_sel <= 8'h00;
-    end else begin
-      tbl_sel <= root_select;
-    end
-  end
-
   for (genvar row = 0; row < 4; row++) begin : g_row
     logic        row_clock;
     logic        row_write;
@@ -86,15 +79,23 @@ module cobia_tblbus (
     always_ff @(posedge clk) begin
       row_rdata[row] <= tbl_rdata[2*row] | tbl_rdata[2*row+1];
     end
+
+    always_ff @(posedge clk) begin
+      if (!row_rst_n[row]) begin
+        tbl_sel[2*row+1:2*row] <= 2'b00;
+        row_ack[2*row+1:2*row] <= 2'b00;
+      end else begin
+        tbl_sel[2*row+1:2*row] <= root_select[2*row+1:2*row];
+        row_ack[2*row+1:2*row] <= tbl_ack[2*row+1:2*row];
+      end
+    end
   end
 
   // return
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_ack   <= 8'h00;
       table_ack <= 8'h00;
     end else begin
-      row_ack   <= tbl_ack;
       table_ack <= row_ack;
     end
   end
