@@ -4,7 +4,7 @@
 # row's registers, behind clock gates too, matches the row's partition clock pins plus the partition's
 # insertion delay at the slow corner. Each is set twice, since the first step uses an assumed buffer
 # delay.
-global chain_rows balance_rows partition_insertion chain_master held_clock_insts early_taps
+global chain_rows balance_rows partition_insertion chain_master held_clock_insts early_taps chain_delay_ps
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 
@@ -211,6 +211,59 @@ proc delay_partition_pins {change} {
     $input connect $net
   }
 }
+# Links are added to or taken from the end of a tap's chain; the tap itself stays.
+proc change_tap_chain {tap_chain tap_net change name} {
+  if {$change >= 0} {
+    return [change_chain $tap_chain $tap_net $change $name]
+  }
+  set removed [expr {min(-$change, [llength $tap_chain] - 1)}]
+  if {$removed == 0} {
+    return $tap_chain
+  }
+  set kept [lindex $tap_chain end-$removed]
+  set loose [[output_iterm $kept] getNet]
+  foreach buffer [lrange $tap_chain end-[expr {$removed - 1}] end] {
+    set net [[output_iterm $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne $tap_net} {
+      odb::dbNet_destroy $net
+    }
+  }
+  [output_iterm $kept] connect $tap_net
+  odb::dbNet_destroy $loose
+  return [lrange $tap_chain 0 end-$removed]
+}
+
+# every tap's registers to their row's target, with links added or taken away
+proc balance_taps {pass} {
+  set means [tap_means]
+  dict for {row entry} $::chain_rows {
+    lassign $entry chain group_net taps
+    set target [expr {[pin_arrival $row] + $::partition_insertion}]
+    set new_taps {}
+    set added 0
+    set taken 0
+    foreach tap $taps {
+      lassign $tap first tap_net
+      set tap_chain [expr {[llength $tap] > 2 ? [lindex $tap 2] : [list $first]}]
+      set change 0
+      if {[dict exists $means [$first getName]]} {
+        set change [expr {round(($target - [dict get $means [$first getName]]) / $::chain_delay_ps)}]
+        set change [expr {max($change, 1 - [llength $tap_chain])}]
+      }
+      set tap_chain [change_tap_chain $tap_chain $tap_net $change [$first getName]]
+      if {$change > 0} {
+        incr added $change
+      } else {
+        incr taken [expr {-$change}]
+      }
+      lappend new_taps [list $first $tap_net $tap_chain]
+    }
+    dict set ::chain_rows $row [list $chain $group_net $new_taps]
+    utl::info FLW 39 [format "pass %s, row %d: %d links added and %d taken over %d taps" $pass $row $added $taken [llength $taps]]
+  }
+}
+
 set pin_links 0
 foreach pass {1 2} {
   set means [tap_means]
@@ -236,26 +289,67 @@ foreach pass {1 2} {
     utl::info FLW 53 "pass $pass: $pin_change links added ahead of every partition clock pin buffer"
   }
   settle
+  balance_taps $pass
+  settle
+}
+
+# pin links against the taps' own links
+# A tap's links are set from an assumed link delay, so the first pass can overshoot, and the latest tap of
+# the second pass is then late by its own links (cts-top-35: every tap kept at least four links, and the
+# partition pins waited three). Once every tap has links of its own, the pins and the target come earlier
+# by that many links, up to the pins' own links, and the taps follow.
+proc own_links {} {
+  set fewest 1000000
   set means [tap_means]
-  dict for {row entry} $chain_rows {
-    lassign $entry chain group_net taps
-    set target [expr {[pin_arrival $row] + $partition_insertion}]
-    set new_taps {}
-    set added 0
-    foreach tap $taps {
-      lassign $tap first tap_net
-      set tap_chain [expr {[llength $tap] > 2 ? [lindex $tap 2] : [list $first]}]
-      set change 0
-      if {[dict exists $means [$first getName]]} {
-        set change [expr {max(0, round(($target - [dict get $means [$first getName]]) / $chain_delay_ps))}]
+  dict for {row entry} $::chain_rows {
+    foreach tap [lindex $entry 2] {
+      if {[dict exists $means [[lindex $tap 0] getName]]} {
+        set fewest [expr {min($fewest, [llength [lindex $tap 2]] - 1)}]
       }
-      set tap_chain [change_chain $tap_chain $tap_net $change [$first getName]]
-      incr added $change
-      lappend new_taps [list $first $tap_net $tap_chain]
     }
-    dict set chain_rows $row [list $chain $group_net $new_taps]
-    utl::info FLW 39 [format "pass %d, row %d: %d links added over %d taps" $pass $row $added [llength $taps]]
   }
+  return $fewest
+}
+
+proc remove_partition_pin_links {count} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_u_part\d+$} [$inst getName]]} {
+      continue
+    }
+    for {set link 0} {$link < $count} {incr link} {
+      set input [input_iterm $inst]
+      set net [$input getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clkbuf_pin_delay_* [$driver getName]]} {
+        error "clock_top_post: [$inst getName] has no pin link left to remove"
+      }
+      set upstream [[input_iterm $driver] getNet]
+      $input disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      $input connect $upstream
+    }
+  }
+}
+
+foreach trim {1 2} {
+  set spare [expr {min([own_links], $pin_links)}]
+  if {$spare < 1} {
+    break
+  }
+  remove_partition_pin_links $spare
+  incr pin_links -$spare
+  utl::info FLW 56 "trim $trim: $spare links taken from ahead of every partition clock pin buffer, $pin_links left"
+  settle
+  balance_taps trim$trim
+  settle
+  balance_taps trim${trim}b
   settle
 }
 set means [tap_means]
