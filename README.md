@@ -75,7 +75,7 @@ every run record in runs/.
 | setup at clock tree | zero at the 57 ps margin | -492.6 ps (miss) with hold -41.1 ps after 5,483 hold buffers, -657.1 ps with the copies (miss) | cts-top-25 `d418db5`, cts-top-35 `ab0f162` |
 | global route | no overflow, zero at the 29 ps margin | 1,570 overflow and setup -331.5 ps (miss), with the copies no overflow but setup -228.1 ps (miss) | grt-top-30 `f35fd34`, grt-top-35 `ab0f162` |
 | detailed route | no violations | 11,215 after the flow's two bounded iterations (miss) | route-top-30 `f35fd34` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed and routing, drc, lvs, slack, clocks and electrical open | signoff-top-4 `f35fd34` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed, routing, drc, lvs, slack, clocks and electrical open, and ir and levels failed only on pending rows since removed | signoff-top-4 `f35fd34` |
 | setup and hold at sign-off, with port budgets of 425 ps in, 375 ps out and 4 ns on APB | at least 0 | setup -404.3 ps SS, -137.9 ps TT, met at FF, hold -89.9 ps SS, -54.7 ps FF (miss) | same |
 | slew | at most 0.32 ns | 1,203 pins over at SS, 41 at FF (miss) | same |
 | static drop | at most 2.5% a rail | 1.91% VDD, 1.91% VSS | same |
