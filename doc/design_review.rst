@@ -10,7 +10,7 @@ R14 are the first review of the plan, rows S1 to S5 a second one, and rows T1
 to T4 the review of the tenant table's copies, one for each row of partitions
 (specification, Tenant match placement), an architecture change after the RTL
 freeze. Row T5 is the second change after the freeze, the partition's miss
-counter without its clock gate, and row T6 the third, a copy of the core
+counter's registered event, and row T6 the third, a copy of the core
 reset's last stage for each row of partitions.
 
 .. list-table::
@@ -227,9 +227,11 @@ reset's last stage for each row of partitions.
        gate's clock pin sees the clock about 190 ps before the registers'
        mean, so the partition's clock tree stage missed its 57 ps margin by
        17.7 ps there (part-clock-4).
-     - The miss counter has a register enable and no gate; its count is the
-       same on every cycle. The other counters keep their gates, whose events
-       are registered.
+     - The miss event is registered, and the counter counts it one cycle
+       later through its gate. A register enable without the gate was tried
+       first: synthesis folded the event into the increment's carry chain and
+       the stage missed by 357.6 ps. The counter update timing is not part of
+       the interface, and a read of the counter crosses to pclk.
      - bench runs that read the counters (the sign-off run's bench and
        mutants), and the partition's clock tree stage in its next build
    * - T6

@@ -482,11 +482,11 @@ its half of the crossing. The two clocks are asynchronous. In mode shift
 
 Register banks with a shared enable are clocked through the kit's ICG behind a
 wrapper, with ``scan_en`` on its test enable. A register with a reset value is
-never behind a gate whose enable leaves out the reset. A bank whose enable
-comes from an input port in the same cycle has a register enable instead: a
-gate takes its enable under its own tree, about 190 ps ahead of the registers'
-mean at SS, from the half period that the port budget leaves. The partition's
-miss counter is the one such bank (its event is ``hdr_hit``).
+never behind a gate whose enable leaves out the reset. A gate takes its
+enable under its own tree, about 190 ps ahead of the registers' mean at SS, so
+no gate enable comes from an input port in the same cycle. The partition's
+miss counter, whose event depends on ``hdr_hit``, counts its event one cycle
+after the match.
 
 Resets
 ------
@@ -948,11 +948,13 @@ top's global route overflow at the west strip (grt-top-30, route-top-30) and
 the placement runs place-top-31 to -34. It was reviewed as rows T1 to T4 of
 the design review table.
 
-A second change followed: the partition's miss counter counts through a
-register enable instead of a clock gate (Clocks), whose reason is the
-partition's clock tree stage in part-clock-4, which missed its margin by
-17.7 ps at that gate's enable from ``hdr_hit`` and no other endpoint. Its
-count is the same on every cycle. It is row T5 of the design review table.
+A second change followed: the partition's miss counter registers its event
+and counts it one cycle later (Clocks), whose reason is the partition's clock
+tree stage in part-clock-4, which missed its margin by 17.7 ps at that
+counter's gate enable from ``hdr_hit``. A register enable in place of the gate
+was tried first and failed: synthesis folded the event into the increment's
+carry chain, and the clock tree stage missed by 357.6 ps at the counter's top
+bit. It is row T5 of the design review table.
 
 A third change gives the last stage of the core reset a copy for each row of
 partitions (Resets). Its reason is grt-top-35, where the single register in

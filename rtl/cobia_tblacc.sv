@@ -186,42 +186,40 @@ module cobia_tblacc
   logic [3:0]   count_event;
   logic [127:0] counter;
 
-  assign count_event = {count_miss, count_framing, count_drop, count_packet};
+  // The miss comes from the top's match (hdr_hit) in the same cycle, with half the period left at the
+  // pin, while a clock gate takes its enable under its own tree, about 190 ps ahead of the registers.
+  // The miss is therefore registered and counted one cycle later.
+  logic miss_event;
 
-  // The miss counter's event comes from the top's match (hdr_hit) in the same cycle, with half the
-  // period left at the pin. A clock gate there would take its enable about 190 ps ahead of the
-  // registers' mean, under the gate's own tree (part-clock-4), so that counter has a register enable
-  // instead. The other three count registered events through clock gates.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_event <= 1'b0;
+    end else begin
+      miss_event <= count_miss;
+    end
+  end
+
+  assign count_event = {miss_event, count_framing, count_drop, count_packet};
+
   for (genvar c = 0; c < 4; c++) begin : g_counter
+    logic        counter_enable;
+    logic        counter_clk;
     logic [31:0] value;
 
-    if (c == 3) begin : g_enable
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          value <= '0;
-        end else if (count_event[c]) begin
-          value <= value + 32'd1;
-        end
-      end
-    end else begin : g_gate
-      logic counter_enable;
-      logic counter_clk;
+    assign counter_enable = count_event[c] | ~rst_n;
 
-      assign counter_enable = count_event[c] | ~rst_n;
+    cobia_icg u_counter_gate (
+      .clk    (clk),
+      .enable (counter_enable),
+      .scan_en(scan_en),
+      .gclk   (counter_clk)
+    );
 
-      cobia_icg u_counter_gate (
-        .clk    (clk),
-        .enable (counter_enable),
-        .scan_en(scan_en),
-        .gclk   (counter_clk)
-      );
-
-      always_ff @(posedge counter_clk) begin
-        if (!rst_n) begin
-          value <= '0;
-        end else begin
-          value <= value + 32'd1;
-        end
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= value + 32'd1;
       end
     end
 
