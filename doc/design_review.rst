@@ -11,7 +11,7 @@ to T4 the review of the tenant table's copies, one for each row of partitions
 (specification, Tenant match placement), an architecture change after the RTL
 freeze. Row T5 is the second change after the freeze, the partition's miss
 counter's registered event, and row T6 the third, a copy of the core
-reset's last stage for each row of partitions.
+reset's pipeline for each row of partitions.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +241,11 @@ reset's last stage for each row of partitions.
        registers down the whole die in one cycle. In grt-top-35 it reached
        ``u_tblbus.tbl_sel[7]`` 208.8 ps late and the copies of row 3 up to
        57.3 ps late at the global route's 29 ps margin.
-     - The reset's last stage has a copy for each row, taken from the first
-       stage on the same edge as the north strip's copy, so that every register
-       leaves reset on the same edge as before. The copies are kept apart in
-       synthesis.
+     - The reset pipeline has a copy for each row, both stages, taken from the
+       synchronizer with a whole cycle. The row's partitions take the row's
+       first stage, and its top registers the row's last stage, so every
+       register leaves reset on the same edge as before. The copies are kept
+       apart in synthesis.
      - bench runs with resets (``reset_handshake`` among them), the four-state
-       reset simulation (check-reset-x), and the top's next global route
+       reset simulation (check-reset-x), the bridge's formal proof
+       (check-apb-queued), and the top's next placement

@@ -498,11 +498,12 @@ cycles and ``presetn`` for at least 2 ``pclk`` cycles.
 
 The core reset leaves the ``clk`` synchronizer into a reset pipeline of two
 registers, whose last stage resets the top's ``clk`` registers and the bridge's
-``clk`` half. The last stage has five copies: one for the north strip (the
-bridge, the table bus root and the output ports) and one for each row of
-partitions, which resets that row's tenant table copy, write bus stage, input
-port registers and table bus row registers. All five take the first stage on
-the same edge. Each partition takes the first stage and registers it once more,
+``clk`` half. The pipeline has five copies, each taken from the synchronizer
+with a whole cycle: one for the north strip (the bridge and the table bus
+root) and one for each row of partitions, whose last stage resets that row's
+tenant table copy, write bus stage, input and output port registers and table
+bus row registers. Each partition takes the first stage of its row's copy and
+registers it once more,
 so that its reset reaches every partition register, and every clock gate
 enable that includes it, from a register of its own, on the same edge as the
 top's registers. The core enters reset 3 to 5 cycles after
@@ -956,8 +957,10 @@ was tried first and failed: synthesis folded the event into the increment's
 carry chain, and the clock tree stage missed by 357.6 ps at the counter's top
 bit. It is row T5 of the design review table.
 
-A third change gives the last stage of the core reset a copy for each row of
-partitions (Resets). Its reason is grt-top-35, where the single register in
+A third change gives the core reset's pipeline a copy for each row of
+partitions (Resets). Its reason is grt-top-35, where the single last stage in
 the north strip reached the far rows' tenant table copies and table bus
-registers 209 ps late at the global route's margin. Every register is reset on
-the same edge as before. It is row T6 of the design review table.
+registers 209 ps late at the global route's margin. A copy of the last stage
+alone was tried first (place-top-36): the first stage then fed the far
+partitions and the row copies 190 ps late at placement. Every register is
+reset on the same edge as before. It is row T6 of the design review table.

@@ -1,6 +1,6 @@
 module cobia_port_out (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic [3:0]        row_rst_n,
 
   input  logic [7:0]        part_valid,
   input  logic [7:0]        part_sop,
@@ -12,13 +12,15 @@ module cobia_port_out (
 );
 
   // output registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phv_valid <= 8'h00;
-      phv_sop   <= 8'h00;
-    end else begin
-      phv_valid <= part_valid;
-      phv_sop   <= part_sop;
+  for (genvar port = 0; port < 8; port++) begin : g_output
+    always_ff @(posedge clk) begin
+      if (!row_rst_n[port / 2]) begin
+        phv_valid[port] <= 1'b0;
+        phv_sop[port]   <= 1'b0;
+      end else begin
+        phv_valid[port] <= part_valid[port];
+        phv_sop[port]   <= part_sop[port];
+      end
     end
   end
 

@@ -50,7 +50,7 @@ module cobia_prs (
 
   logic             core_rst_n;
   logic [3:0]       row_rst_n;
-  logic             part_rst_n;
+  logic [3:0]       row_part_rst_n;
   logic             rst_n_pclk;
   logic             presetn_pclk;
   logic             presetn_clk;
@@ -98,7 +98,7 @@ module cobia_prs (
     .presetn     (presetn),
     .core_rst_n  (core_rst_n),
     .row_rst_n   (row_rst_n),
-    .part_rst_n  (part_rst_n),
+    .row_part_rst_n(row_part_rst_n),
     .rst_n_pclk  (rst_n_pclk),
     .presetn_pclk(presetn_pclk),
     .presetn_clk (presetn_clk)
@@ -188,7 +188,7 @@ module cobia_prs (
   // partitions
   cobia_part u_part0 (
     .clk       (clk),
-    .rst_n     (part_rst_n),
+    .rst_n     (row_part_rst_n[0]),
     .hdr_valid (part_valid[0]),
     .hdr_sop   (part_sop[0]),
     .hdr_data  (part_data[0]),
@@ -211,7 +211,7 @@ module cobia_prs (
 
   cobia_part u_part1 (
     .clk       (clk),
-    .rst_n     (part_rst_n),
+    .rst_n     (row_part_rst_n[0]),
     .hdr_valid (part_valid[1]),
     .hdr_sop   (part_sop[1]),
     .hdr_data  (part_data[1]),
@@ -234,7 +234,7 @@ module cobia_prs (
 
   cobia_part u_part2 (
     .clk       (clk),
-    .rst_n     (part_rst_n),
+    .rst_n     (row_part_rst_n[1]),
     .hdr_valid (part_valid[2]),
     .hdr_sop   (part_sop[2]),
     .hdr_data  (part_data[2]),
@@ -257,7 +257,7 @@ module cobia_prs (
 
   cobia_part u_part3 (
     .clk       (clk),
-    .rst_n     (part_rst_n),
+    .rst_n     (row_part_rst_n[1]),
     .hdr_valid (part_valid[3]),
     .hdr_sop   (part_sop[3]),
     .hdr_data  (part_data[3]),
@@ -280,7 +280,7 @@ module cobia_prs (
 
   cobia_part u_part4 (
     .clk       (clk),
-    .rst_n     (part_rst_n),
+    .rst_n     (row_part_rst_n[2]),
     .hdr_valid (part_valid[4]),
     .hdr_sop   (part_sop[4]),
     .hdr_data  (part_data[4]),
@@ -303,7 +303,7 @@ module cobia_prs (
 
   cobia_part u_part5 (
     .clk       (clk),
-    .rst_n     (part_rst_n),
+    .rst_n     (row_part_rst_n[2]),
     .hdr_valid (part_valid[5]),
     .hdr_sop   (part_sop[5]),
     .hdr_data  (part_data[5]),
@@ -326,7 +326,7 @@ module cobia_prs (
 
   cobia_part u_part6 (
     .clk       (clk),
-    .rst_n     (part_rst_n),
+    .rst_n     (row_part_rst_n[3]),
     .hdr_valid (part_valid[6]),
     .hdr_sop   (part_sop[6]),
     .hdr_data  (part_data[6]),
@@ -349,7 +349,7 @@ module cobia_prs (
 
   cobia_part u_part7 (
     .clk       (clk),
-    .rst_n     (part_rst_n),
+    .rst_n     (row_part_rst_n[3]),
     .hdr_valid (part_valid[7]),
     .hdr_sop   (part_sop[7]),
     .hdr_data  (part_data[7]),
@@ -373,7 +373,7 @@ module cobia_prs (
   // east ports
   cobia_port_out u_port_out (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .row_rst_n (row_rst_n),
     .part_valid(part_phv_valid),
     .part_sop  (part_phv_sop),
     .part_data (part_phv_data),

@@ -5,7 +5,7 @@ module cobia_reset (
   input  logic       presetn,
   output logic       core_rst_n,
   output logic [3:0] row_rst_n,
-  output logic       part_rst_n,
+  output logic [3:0] row_part_rst_n,
   output logic       rst_n_pclk,
   output logic       presetn_pclk,
   output logic       presetn_clk
@@ -22,24 +22,32 @@ module cobia_reset (
     .q  (rst_n_clk)
   );
 
-  // The last stage resets the partitions and the top's own clk registers alike, so that every
-  // partition starts its frame on the same edge.
-  always_ff @(posedge clk) begin
+  // The pipeline has a copy for the north strip and one for each row of partitions, placed by the
+  // row's tenant table copy, crossing registers and partitions, so that only the synchronizer's output
+  // runs the die's height, with a whole cycle. Every last stage resets its registers on the same edge,
+  // and each partition registers the first stage of its row once more. The copies are kept, since
+  // synthesis would merge equal registers.
+  (* keep *) always_ff @(posedge clk) begin
     core_stage <= rst_n_clk;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     core_rst_n <= core_stage;
   end
 
-  // The last stage has a copy for each row of partitions, placed by its row's tenant table copy and
-  // crossing registers, so that no reset path runs the die's height in one cycle. The copies are kept,
-  // since synthesis would merge equal registers.
   for (genvar row = 0; row < 4; row++) begin : g_row
-    (* keep *) always_ff @(posedge clk) begin
-      row_rst_n[row] <= core_stage;
-    end
-  end
+    logic row_stage;
 
-  // The partitions register their reset once more, so they take it from the stage before.
-  assign part_rst_n = core_stage;
+    (* keep *) always_ff @(posedge clk) begin
+      row_stage <= rst_n_clk;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      row_rst_n[row] <= row_stage;
+    end
+
+    assign row_part_rst_n[row] = row_stage;
+  end
 
   // core reset into pclk
   cobia_sync2 u_core_pclk (

@@ -21,7 +21,8 @@ module cobia_apb_queued #(
 );
 
   logic        core_rst_n;
-  logic        part_rst_n;
+  logic [3:0]  row_rst_n;
+  logic [3:0]  row_part_rst_n;
   logic        rst_n_pclk;
   logic        presetn_pclk;
   logic        presetn_clk;
@@ -35,7 +36,8 @@ module cobia_apb_queued #(
     .rst_n       (rst_n),
     .presetn     (presetn),
     .core_rst_n  (core_rst_n),
-    .part_rst_n  (part_rst_n),
+    .row_rst_n   (row_rst_n),
+    .row_part_rst_n(row_part_rst_n),
     .rst_n_pclk  (rst_n_pclk),
     .presetn_pclk(presetn_pclk),
     .presetn_clk (presetn_clk)
