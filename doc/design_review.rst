@@ -10,8 +10,9 @@ R14 are the first review of the plan, rows S1 to S5 a second one, and rows T1
 to T4 the review of the tenant table's copies, one for each row of partitions
 (specification, Tenant match placement), an architecture change after the RTL
 freeze. Row T5 is the second change after the freeze, the partition's miss
-counter's registered event, and row T6 the third, a copy of the core
-reset's pipeline for each row of partitions.
+counter's registered event, row T6 the third, a copy of the core
+reset's pipeline for each row of partitions, and row T7 the fourth, the
+tenant read index registered beside the first row's copy.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,13 @@ reset's pipeline for each row of partitions.
      - bench runs with resets (``reset_handshake`` among them), the four-state
        reset simulation (check-reset-x), the bridge's formal proof
        (check-apb-queued), and the top's next placement
+   * - T7
+     - medium
+     - A tenant read went from the bridge's index register in the north strip
+       through the 16-entry read multiplexer of the first row's copy in the
+       west strip to the read data register in one cycle, and missed
+       placement by 154.2 ps (place-top-37).
+     - The index is registered again beside the copy, and the bridge ends a
+       tenant access a cycle later, three cycles after it starts it.
+     - bench runs of the tenant table (``tenants``), the bridge's formal proof
+       (check-apb-queued) and the hold rule probe (check-hold-rule)

@@ -912,6 +912,11 @@ values on that edge. The transfer ends only after its acknowledge has crossed
 back to ``pclk``, at least two ``pclk`` cycles later, so the copies are
 written before it ends.
 
+Reads come from the first row's copy. The bridge's index is registered again
+beside that copy and the read data once more, so a tenant access ends three
+cycles after the bridge starts it, one more than a read straight from the
+bridge's index, which missed placement by 154 ps (place-top-37).
+
 .. list-table::
    :header-rows: 1
 
@@ -964,3 +969,6 @@ registers 209 ps late at the global route's margin. A copy of the last stage
 alone was tried first (place-top-36): the first stage then fed the far
 partitions and the row copies 190 ps late at placement. Every register is
 reset on the same edge as before. It is row T6 of the design review table.
+A fourth change registers the tenant read index beside the first row's copy,
+so that a tenant access takes one more cycle (Tenant match placement). It is
+row T7.

@@ -258,7 +258,7 @@ module cobia_apb (
   logic        echo_phase_clk;
   logic        table_busy;
   logic [7:0]  pending;
-  logic [1:0]  tenant_step;
+  logic [2:0]  tenant_step;
   logic        busy;
   logic        start_clk;
   logic        table_done;
@@ -306,11 +306,11 @@ module cobia_apb (
   end
 
   // access
-  assign busy        = table_busy || tenant_step != 2'b00;
+  assign busy        = table_busy || tenant_step != 3'b000;
   assign start_clk   = !hold && !busy && request_clk != ack;
   assign table_issue = start_clk && !held_tenant;
   assign table_done  = table_busy && (pending & ~table_ack) == 8'h00;
-  assign tenant_done = tenant_step[1];
+  assign tenant_done = tenant_step[2];
   assign reply       = !hold && (table_done || tenant_done);
 
   assign table_select  = held_select;
@@ -322,11 +322,11 @@ module cobia_apb (
     if (!core_rst_n) begin
       table_busy   <= 1'b0;
       pending      <= 8'h00;
-      tenant_step  <= 2'b00;
+      tenant_step  <= 3'b000;
       tenant_write <= 1'b0;
     end else begin
       tenant_write <= start_clk && held_tenant && held_write;
-      tenant_step  <= {tenant_step[0], start_clk && held_tenant};
+      tenant_step  <= {tenant_step[1:0], start_clk && held_tenant};
       if (table_issue) begin
         table_busy <= 1'b1;
         pending    <= held_select;

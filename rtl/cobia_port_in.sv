@@ -172,11 +172,20 @@ module cobia_port_in (
   end
 
   // tenant table reads, from the first row's copy
+  // The bridge's index is registered again beside the copy, because the bridge in the north strip and
+  // the copy in the west strip are too far apart for the read multiplexer in the same cycle. The bridge
+  // takes the read data a cycle later.
+  logic [4:0] read_index;
+
   always_ff @(posedge clk) begin
-    if (tenant_index[0]) begin
-      tenant_rdata <= {act_valid[0][tenant_index[4:1]], 15'h0000, act_root[0][tenant_index[4:1]], act_ports[0][tenant_index[4:1]]};
+    read_index <= tenant_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_index[0]) begin
+      tenant_rdata <= {act_valid[0][read_index[4:1]], 15'h0000, act_root[0][read_index[4:1]], act_ports[0][read_index[4:1]]};
     end else begin
-      tenant_rdata <= {6'h00, key_mode[0][tenant_index[4:1]], key_mask[0][tenant_index[4:1]], key_vlan[0][tenant_index[4:1]]};
+      tenant_rdata <= {6'h00, key_mode[0][read_index[4:1]], key_mask[0][read_index[4:1]], key_vlan[0][read_index[4:1]]};
     end
   end
 

@@ -282,7 +282,7 @@ module cobia_apb_queued #(
       assume (!u_reset.u_apb_pclk.meta && !u_reset.u_apb_pclk.q);
       assume (!u_reset.u_apb_clk.meta && !u_reset.u_apb_clk.q && !presetn_clk);
       assume (u_apb.hold && !u_apb.hold_phase && !u_apb.ack && !u_apb.table_busy);
-      assume (u_apb.pending == 8'h00 && u_apb.tenant_step == 2'b00);
+      assume (u_apb.pending == 8'h00 && u_apb.tenant_step == 3'b000);
       assume (!u_apb.u_request_clk.meta && !u_apb.request_clk);
       assume (!u_apb.u_echo_clk.meta && !u_apb.echo_clk);
       assume (!u_apb.u_echo_phase_clk.meta && !u_apb.echo_phase_clk);
