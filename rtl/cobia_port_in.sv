@@ -174,10 +174,11 @@ module cobia_port_in (
   // tenant table reads, from the first row's copy
   // The bridge's index is registered again beside the copy, because the bridge in the north strip and
   // the copy in the west strip are too far apart for the read multiplexer in the same cycle. The bridge
-  // takes the read data a cycle later.
+  // takes the read data a cycle later. The register is kept, since synthesis would merge it with the
+  // write bus's first index stage, which runs down the strip.
   logic [4:0] read_index;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     read_index <= tenant_index;
   end
 
