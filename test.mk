@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff
 
 .PHONY: test test-model test-cases test-bench test-early
-test: test-model test-cases test-bench check-reset-x check-reset-x-fails check-hold-rule check-hold-rule-fails check-floorplan check-floorplan-fails check-flow-faults test-early
+test: test-model test-cases test-bench check-reset-x check-reset-x-fails check-hold-rule check-hold-rule-fails check-tenant-read check-tenant-read-fails check-floorplan check-floorplan-fails check-flow-faults test-early
 
 test-model:
 	$(PYTEST) -q model/tests
@@ -49,7 +49,7 @@ HOLD_RULE = build/hold_rule
 
 .PHONY: check-hold-rule check-hold-rule-fails
 check-hold-rule:
-	tb/probe/hold_rule.sh --out $(HOLD_RULE)/run +test=reset_handshake
+	tb/probe/probe.sh hold_rule --out $(HOLD_RULE)/run +test=reset_handshake
 
 # a bridge that ends hold on any echo, without the phase check, must fail, because its clk half then
 # clears the hold of a second core reset on the echo of the first
@@ -59,12 +59,32 @@ check-hold-rule-fails:
 		rtl/cobia_apb.sv > $(HOLD_RULE)/bad/cobia_apb.sv
 	! grep -q "echo_phase_clk == hold_phase" $(HOLD_RULE)/bad/cobia_apb.sv
 	grep -q "echo_clk && !busy" $(HOLD_RULE)/bad/cobia_apb.sv
-	if tb/probe/hold_rule.sh --out $(HOLD_RULE)/bad_run \
+	if tb/probe/probe.sh hold_rule --out $(HOLD_RULE)/bad_run \
 		--replace rtl/cobia_apb.sv=$(HOLD_RULE)/bad/cobia_apb.sv +test=reset_handshake > $(HOLD_RULE)/bad.log 2>&1; then \
 		cat $(HOLD_RULE)/bad.log; echo "hold_rule passed the bridge without the phase of hold"; exit 1; fi
 	cat $(HOLD_RULE)/bad.log
 	grep -q "^HOLD_RULE FAIL: [1-9][0-9]* of [0-9]* hold pulses cleared early" $(HOLD_RULE)/bad.log
 	@echo "hold_rule fails as it should on $(HOLD_RULE)/bad/cobia_apb.sv"
+
+# the tenant read's two cycles, read inside the design by a probe beside the bench
+TENANT_READ = build/tenant_read
+
+.PHONY: check-tenant-read check-tenant-read-fails
+check-tenant-read:
+	tb/probe/probe.sh tenant_read --out $(TENANT_READ)/run +test=tenants
+
+# a bridge that takes the read data a cycle earlier must fail
+check-tenant-read-fails:
+	mkdir -p $(TENANT_READ)/bad
+	sed -e 's/assign tenant_done = tenant_step\[2\];/assign tenant_done = tenant_step[1];/' \
+		rtl/cobia_apb.sv > $(TENANT_READ)/bad/cobia_apb.sv
+	grep -q "assign tenant_done = tenant_step\[1\];" $(TENANT_READ)/bad/cobia_apb.sv
+	if tb/probe/probe.sh tenant_read --out $(TENANT_READ)/bad_run \
+		--replace rtl/cobia_apb.sv=$(TENANT_READ)/bad/cobia_apb.sv +test=tenants > $(TENANT_READ)/bad.log 2>&1; then \
+		cat $(TENANT_READ)/bad.log; echo "tenant_read passed a bridge that takes the read data early"; exit 1; fi
+	cat $(TENANT_READ)/bad.log
+	grep -q "^TENANT_READ FAIL: [1-9][0-9]* of [0-9]* tenant accesses took the read data too early" $(TENANT_READ)/bad.log
+	@echo "tenant_read fails as it should on $(TENANT_READ)/bad/cobia_apb.sv"
 
 # scan shift through every chain of each level's netlist
 SCAN_OUT = build/scan

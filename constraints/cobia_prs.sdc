@@ -6,6 +6,16 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
+# tenant read
+# The bridge sets the tenant index at the start of a tenant access, holds it to the next, and takes the
+# read data three cycles later, so the read from the index through the first row's copy has two cycles
+# (probe tenant_read, make check-tenant-read). Hold stays on the launch edge.
+set tenant_index [get_cells {u_apb.tenant_index*}]
+set tenant_rdata [get_cells {u_port_in.tenant_rdata*}]
+set_multicycle_path 2 -setup -from $tenant_index -to $tenant_rdata
+# the hold check of the same two-cycle read, on the edge before its capture
+set_multicycle_path 1 -hold -from $tenant_index -to $tenant_rdata
+
 # pclk
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks pclk]

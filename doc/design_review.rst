@@ -11,8 +11,8 @@ to T4 the review of the tenant table's copies, one for each row of partitions
 (specification, Tenant match placement), an architecture change after the RTL
 freeze. Row T5 is the second change after the freeze, the partition's miss
 counter's registered event, row T6 the third, a copy of the core
-reset's pipeline for each row of partitions, and row T7 the fourth, the
-tenant read index registered beside the first row's copy.
+reset's pipeline for each row of partitions, and rows T7 and T8 the fourth,
+the tenant read in two cycles and the match's tag bytes taken on every beat.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +255,23 @@ tenant read index registered beside the first row's copy.
      - A tenant read went from the bridge's index register in the north strip
        through the 16-entry read multiplexer of the first row's copy in the
        west strip to the read data register in one cycle, and missed
-       placement by 154.2 ps (place-top-37).
-     - The index is registered again beside the copy, and the bridge ends a
-       tenant access a cycle later, three cycles after it starts it.
-     - bench runs of the tenant table (``tenants``), the bridge's formal proof
-       (check-apb-queued) and the hold rule probe (check-hold-rule)
+       placement by 154.2 ps (place-top-37). With the index registered again
+       beside the copy it still missed by 271.1 ps, on the select tree across
+       the copy (place-top-39).
+     - The bridge holds the index through the access and takes the read data
+       three cycles after it sets the index, and the constraints give the
+       read two cycles.
+     - the probe ``tenant_read`` beside the bench (check-tenant-read, which
+       fails on a bridge that takes the data a cycle early), the bench runs of
+       the tenant table (``tenants``) and the bridge's formal proof
+   * - T8
+     - medium
+     - The match's tag byte copies were loaded on first beats only, with an
+       enable from ``hdr_valid`` and ``hdr_sop``. Those inputs' hold buffers then
+       stood ahead of all 32 copy registers of a port, and their setup path
+       was the worst at global route (-228.1 ps, grt-top-35).
+     - The copies are loaded on every beat. The compare registers hold the
+       first beat's result in the cycle the partition samples it, and the
+       copies are kept apart from the crossing registers in synthesis.
+     - bench runs of the tenant table (``tenants``) and every case that ends
+       in a vector

@@ -912,10 +912,19 @@ values on that edge. The transfer ends only after its acknowledge has crossed
 back to ``pclk``, at least two ``pclk`` cycles later, so the copies are
 written before it ends.
 
-Reads come from the first row's copy. The bridge's index is registered again
-beside that copy and the read data once more, so a tenant access ends three
-cycles after the bridge starts it, one more than a read straight from the
-bridge's index, which missed placement by 154 ps (place-top-37).
+Reads come from the first row's copy. The read from the bridge's index in
+the north strip through the copy's read multiplexer missed placement by 154 ps
+in one cycle (place-top-37), and by 271 ps with the index registered again
+beside the copy, whose select tree spans the copy (place-top-39). The bridge
+therefore holds the index through the access and takes the read data three
+cycles after it sets the index, and the read is a two-cycle path.
+
+Each port's match takes its tag bytes from a copy register beside the row's
+tenant table copy, loaded on every beat. The compare registers hold the first
+beat's result in the cycle that the partition samples it, so no enable is
+needed, and none comes from ``hdr_valid`` or ``hdr_sop``: with an enable, those
+inputs' hold repair delayed all 32 copy registers and set the worst path at
+global route (-228.1 ps, grt-top-35).
 
 .. list-table::
    :header-rows: 1
@@ -969,6 +978,6 @@ registers 209 ps late at the global route's margin. A copy of the last stage
 alone was tried first (place-top-36): the first stage then fed the far
 partitions and the row copies 190 ps late at placement. Every register is
 reset on the same edge as before. It is row T6 of the design review table.
-A fourth change registers the tenant read index beside the first row's copy,
-so that a tenant access takes one more cycle (Tenant match placement). It is
-row T7.
+A fourth change makes the tenant read a two-cycle path, with the tenant
+access one cycle longer, and loads the match's tag byte copies on every beat
+(Tenant match placement). It is rows T7 and T8.

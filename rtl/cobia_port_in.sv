@@ -51,16 +51,16 @@ module cobia_port_in (
     part_data <= hdr_data;
   end
 
-  // The match reads its own copy of the tag bytes (12 to 15), taken only from first beats, so that
-  // it can sit by the tenant table in the west strip while the crossing register sits by the
-  // partition. The enable also keeps synthesis from merging the copy into part_data.
+  // The match reads its own copy of the tag bytes (12 to 15), so that it can sit by the row's tenant
+  // table copy in the west strip while the crossing register sits by the partition. The copy takes every
+  // beat, since the compare registers hold the first beat's result in the cycle the partition samples
+  // it, and an enable from hdr_valid and hdr_sop put those ports' hold repair ahead of all 32 copy
+  // registers. The copy is kept apart from part_data, which synthesis would merge it with.
   logic [7:0][31:0] match_bytes;
 
   for (genvar port = 0; port < 8; port++) begin : g_match_bytes
-    always_ff @(posedge clk) begin
-      if (hdr_valid[port] && hdr_sop[port]) begin
-        match_bytes[port] <= hdr_data[port][127:96];
-      end
+    (* keep *) always_ff @(posedge clk) begin
+      match_bytes[port] <= hdr_data[port][127:96];
     end
   end
 
@@ -172,21 +172,13 @@ module cobia_port_in (
   end
 
   // tenant table reads, from the first row's copy
-  // The bridge's index is registered again beside the copy, because the bridge in the north strip and
-  // the copy in the west strip are too far apart for the read multiplexer in the same cycle. The bridge
-  // takes the read data a cycle later. The register is kept, since synthesis would merge it with the
-  // write bus's first index stage, which runs down the strip.
-  logic [4:0] read_index;
-
-  (* keep *) always_ff @(posedge clk) begin
-    read_index <= tenant_index;
-  end
-
+  // The read has two cycles (constraints, tenant read), since the bridge holds the index through the
+  // access and takes the read data three cycles after it sets the index.
   always_ff @(posedge clk) begin
-    if (read_index[0]) begin
-      tenant_rdata <= {act_valid[0][read_index[4:1]], 15'h0000, act_root[0][read_index[4:1]], act_ports[0][read_index[4:1]]};
+    if (tenant_index[0]) begin
+      tenant_rdata <= {act_valid[0][tenant_index[4:1]], 15'h0000, act_root[0][tenant_index[4:1]], act_ports[0][tenant_index[4:1]]};
     end else begin
-      tenant_rdata <= {6'h00, key_mode[0][read_index[4:1]], key_mask[0][read_index[4:1]], key_vlan[0][read_index[4:1]]};
+      tenant_rdata <= {6'h00, key_mode[0][tenant_index[4:1]], key_mask[0][tenant_index[4:1]], key_vlan[0][tenant_index[4:1]]};
     end
   end
 

@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
-# usage: tb/probe/hold_rule.sh [--out DIR] [--replace RTL_FILE=COPY]... [+plusarg]...
+# usage: tb/probe/probe.sh NAME [--out DIR] [--replace RTL_FILE=COPY]... [+plusarg]...
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-out=build/hold_rule/run
+name=${1:?probe name}
+shift
+verdict=$(echo "$name" | tr a-z A-Z)
+out=build/$name/run
 replacements=()
 plusargs=()
 while [ $# -gt 0 ]; do
@@ -13,12 +16,12 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --replace) replacements+=("$2"); shift 2 ;;
     +*) plusargs+=("$1"); shift ;;
-    *) echo "hold_rule: unknown argument $1" >&2; exit 2 ;;
+    *) echo "$name: unknown argument $1" >&2; exit 2 ;;
   esac
 done
 
 fail() {
-  echo "HOLD_RULE FAIL: $*"
+  echo "$verdict FAIL: $*"
   exit 1
 }
 
@@ -44,28 +47,28 @@ for pair in "${replacements[@]}"; do
     fi
   done
   [ $found -eq 1 ] || fail "$original is not in the file list"
-  echo "hold_rule: $copy stands in for $original"
+  echo "$name: $copy stands in for $original"
 done
 
 probe=tb/probe
-for file in "${files[@]}" views/*.v tb/cobia_tb.sv "$probe/hold_rule.sv" "$probe/icg_cell.sv"; do
+for file in "${files[@]}" views/*.v tb/cobia_tb.sv "$probe/$name.sv" "$probe/icg_cell.sv"; do
   [ -f "$file" ] || fail "$file not found"
 done
 
 # build with the probe as a second top beside the bench
 if ! timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-    -j 3 --output-split 20000 --MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --Mdir "$out/obj" -o hold_rule \
-    "$probe/icg_cell.sv" views/*.v "${files[@]}" tb/cobia_tb.sv "$probe/hold_rule.sv" > "$out/build.log" 2>&1; then
+    -j 3 --output-split 20000 --MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --Mdir "$out/obj" -o "$name" \
+    "$probe/icg_cell.sv" views/*.v "${files[@]}" tb/cobia_tb.sv "$probe/$name.sv" > "$out/build.log" 2>&1; then
   tail -40 "$out/build.log"
   fail "verilator did not build the probe, see $out/build.log"
 fi
 
 # simulate
 status=0
-timeout "${HOLD_RULE_SECONDS:-300}" "$out/obj/hold_rule" "${plusargs[@]}" +period_ns=0.941 > "$out/sim.log" 2>&1 \
+timeout "${PROBE_SECONDS:-300}" "$out/obj/$name" "${plusargs[@]}" +period_ns=0.941 > "$out/sim.log" 2>&1 \
   || status=$?
-grep '^hold_rule: \|^HOLD_RULE \|^BENCH \|^reset_handshake: ' "$out/sim.log" || true
+grep "^$name: \|^$verdict \|^BENCH " "$out/sim.log" || true
 [ $status -eq 0 ] || fail "the simulation ended with status $status, see $out/sim.log"
-grep -q '^HOLD_RULE FAIL' "$out/sim.log" && exit 1
-[ "$(grep -c '^HOLD_RULE PASS' "$out/sim.log")" -eq 1 ] || fail "no PASS line in $out/sim.log"
+grep -q "^$verdict FAIL" "$out/sim.log" && exit 1
+[ "$(grep -c "^$verdict PASS" "$out/sim.log")" -eq 1 ] || fail "no PASS line in $out/sim.log"
 exit 0
