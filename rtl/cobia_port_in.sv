@@ -47,7 +47,8 @@ module cobia_port_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // kept apart from the match's tag byte copies
+  (* keep *) always_ff @(posedge clk) begin
     part_data <= hdr_data;
   end
 
@@ -55,7 +56,7 @@ module cobia_port_in (
   // table copy in the west strip while the crossing register sits by the partition. The copy takes every
   // beat, since the compare registers hold the first beat's result in the cycle the partition samples
   // it, and an enable from hdr_valid and hdr_sop put those ports' hold repair ahead of all 32 copy
-  // registers. The copy is kept apart from part_data, which synthesis would merge it with.
+  // registers. Both are kept, since synthesis would merge the copy with part_data.
   logic [7:0][31:0] match_bytes;
 
   for (genvar port = 0; port < 8; port++) begin : g_match_bytes
