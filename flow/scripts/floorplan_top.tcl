@@ -102,3 +102,9 @@ for {set row 0} {$row < 4} {incr row} {
     $row $inputs $below_bottom $below_top $outputs $above_bottom $above_top]
 }
 
+
+# constraints again
+# The synthesis step writes its SDC from the Verilog netlist, and there the tenant read's multicycle
+# path comes out with empty start and end lists (place-top-40), so the stage's SDC is read again on the
+# database before the floorplan writes its own.
+source $::env(STAGE_SDC_FILE)
