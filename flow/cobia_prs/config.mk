@@ -48,17 +48,11 @@ export MAX_ROUTING_LAYER = M7
 # The global router takes M7 away over the partitions while M7 is the top of its range (grt_pre_top.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
-# The top's global route has not converged in any run so far (runs/top_route.rst). It stops after 15
-# extra iterations and keeps its routes, so that the stage's repair, detailed route, GDS and sign-off
-# run show every remaining miss; its overflow stays an open item.
+# The top's global route is its own stage (grt_top.tcl), which keeps a route with overflow left. The
+# flow's stage, without -allow_congestion, left 27 overflow on M6 in six gcells on the west edge of
+# u_part0 beside its lowest header pins after 30 extra iterations (grt-top-37) and stopped (GRT-0116).
+# The detailed route runs to the end, since the route has converged since the table copies (grt-top-35).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# With overflow left, the stage's repair after the global route ran single-threaded for over 20 minutes
-# and its incremental reroute for 24 more (runs/spine_route.rst); it is skipped until the route converges,
-# and the stage's timing stays that of the clock tree.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing of that unconverged global route is bounded to its first iteration too, so that the GDS and
-# the sign-off run come within a working session; violations it leaves are listed.
-export DETAILED_ROUTE_END_ITERATION = 1
 # scan flops, then the crossing registers held in their channels (floorplan_top.tcl)
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl

@@ -1,8 +1,8 @@
 # the top's global route stage, in place of the flow's own
 # The flow's stage routes again after its repair steps without -allow_congestion, so with overflow left it
 # stops (GRT-0116) even when the first route was allowed to keep its congestion (run of ac245fd, after 19
-# minutes of routing). Until the top's route converges, this stage routes once, with GLOBAL_ROUTE_ARGS,
-# and keeps the clock tree's timing; the flow's hooks before and after the route run as in the flow.
+# minutes of routing). This stage routes with GLOBAL_ROUTE_ARGS, repairs as the flow's stage does and
+# reroutes keeping congestion; the flow's hooks before and after the route run as in the flow.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -10,6 +10,22 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair on the global route's parasitics, as the flow's stage does, with the reroute keeping congestion
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
