@@ -80,3 +80,16 @@ place-top-35,ab0f162,cobia_prs,detailed placement,-296.4,-76212,not run,not run,
 cts-top-35,ab0f162,cobia_prs,clock tree,-657.1,-515845,-38.0,not run,not run,,taps -11 to +18 ps at SS and -22 to +20 ps at FF; 7404 hold buffers; worst u_tblbus.tbl_sel[7] (runs/top_match.rst)
 grt-top-35,ab0f162,cobia_prs,global route (15 extra iterations),-228.1 (global route),-41644,-35.9 (global route),0,not run,,no overflow (1570 in grt-top-30); worst hdr_valid to the ports' tag registers behind hold buffers (runs/top_match.rst)
 grt-top-36,not committed (the flow's stage without -allow_congestion and without the clock nets' rule removed or the 5% reserve),cobia_prs,global route (failed with GRT-0116),not reached,,not reached,36 after 30 extra iterations,not run,,on cts-top-35 (runs/top_match.rst)
+part-build-1,a472fd9,cobia_part,detailed route (stopped),-296.9 (global route),-5026 (clock tree),+7.9 (clock tree),0,not run,,from an empty build at 8 threads; miss counter with a register enable; clock tree -357.6 ps at u_tblacc.g_counter[3].value[31] where synthesis folded hdr_hit into the increment's carry chain (runs/partition_rebuild.rst)
+cts-top-36,12c49d7,cobia_prs,clock tree,-649.1,-495106,-25.4,not run,not run,,on place-top-35; taps may lose links and the partition pins' three links came off again; 6528 hold buffers; taps -11 to +13 ps at SS (runs/top_closure.rst)
+place-top-36,fd6aadf,cobia_prs,detailed placement,-442.2,-2863,not run,not run,not run,,a copy of the core reset's last stage for each row; synthesis merged the north copy into a row copy, so phv_valid took its reset from a row (runs/top_closure.rst)
+place-top-37,d3b9746,cobia_prs,detailed placement,-154.2,-1940,not run,not run,not run,,the reset pipeline copied whole for each row; only the tenant read fails (runs/top_closure.rst)
+cts-top-37,d3b9746,cobia_prs,clock tree,-335.9,-30367,-30.1,not run,not run,,7272 hold buffers; four partition pin links trimmed; top registers 825 to 1222 ps at SS (runs/top_closure.rst)
+grt-top-37,d3b9746 with the flow's global route stage,cobia_prs,global route (failed with GRT-0116),not reached,,not reached,27 on M6 after 30 extra iterations,not run,,six gcells on the west edge of u_part0 beside its lowest header pins (runs/top_closure.rst)
+place-top-38,b5ba645,cobia_prs,detailed placement,-337.9,-2896,not run,not run,not run,,tenant read index merged by synthesis with the write bus's first index stage (runs/top_closure.rst)
+place-top-39,7526f45,cobia_prs,detailed placement,-271.1,-3525,not run,not run,not run,,tenant read index kept beside the first row's copy; the read still fails on the select tree across the copy (runs/top_closure.rst)
+cts-top-39,7526f45,cobia_prs,clock tree,-286.1,-29009,-55.9,not run,not run,,7297 hold cells; hold repair stopped with RSZ-0064 at u_apb.tenant_index[4]/SI; three pin links trimmed (runs/top_closure.rst)
+grt-top-39,7526f45 with repair in the top's own global route stage,cobia_prs,global route (15 extra iterations),-77.8 (global route),-7475,-27.6 (global route),0,not run,,-127.9 ps and hold -41.8 ps before the stage's repair; detailed route stopped unstarted in favour of place-top-40 (runs/top_closure.rst)
+place-top-40,f912c22,cobia_prs,detailed placement,-446.1,-8758,not run,not run,not run,,tenant read as a two-cycle path and the match's tag bytes on every beat; the synthesis step's SDC lost the multicycle path so placement timed the read as one cycle (runs/top_closure.rst)
+cts-top-40,f912c22,cobia_prs,clock tree,-70.9,-8080,-40.0,not run,not run,,7317 hold cells; top registers 900 to 1032 ps at SS and 537 to 609 ps at FF; partition pins 345 to 374 ps at FF (runs/top_closure.rst)
+grt-top-40,f912c22 with the stage scripts of 527a60a,cobia_prs,global route (15 extra iterations),-32.4 (global route),-1517,-8.1 (global route),392 after the first route on M2 and M6 (one net across u_part1 at 594 um); none reported after the repair's reroutes,not run,,-60.2 ps and hold -49.2 ps before the stage's repair (runs/top_closure.rst)
