@@ -184,6 +184,117 @@ proc tap_means {} {
   return $means
 }
 
+# clock gates of the gate taps
+# A gate tap feeds every clock gate of its zone within the tap span, and its links were set from the
+# mean of all their registers. The gates' own delays differ by up to 100 ps at the slow corner, because
+# each ICGx1 drives the tree builder's root buffer at the centre of its registers, at the far end of a
+# wire as long as their spread (cts-top-41: u_apb.u_tenant_gate 174 ps at a slew of 419 ps, the table
+# bus gate of row 0 beside it 71 ps), so the tap met its target while its gates' registers stood 125 ps
+# late and 95 ps early. The tap's links now follow its latest gate, and every other gate of the tap gets
+# links of its own ahead of its clock pin.
+proc gate_of {net} {
+  if {[dict exists $::gate_memo [$net getName]]} {
+    return [dict get $::gate_memo [$net getName]]
+  }
+  set found ""
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && ![dict exists $::tap_names [$driver getName]]} {
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set found [$driver getName]
+    } else {
+      set input [input_iterm $driver]
+      if {$input ne "" && $input ne "NULL" && [$input getNet] ne "NULL"} {
+        set found [gate_of [$input getNet]]
+      }
+    }
+  }
+  dict set ::gate_memo [$net getName] $found
+  return $found
+}
+
+# {gate {count mean low high}} at a corner; also sets each gate's tap in ::gate_taps
+proc gate_stats {corner} {
+  set ::tap_memo {}
+  set ::gate_memo {}
+  set ::gate_taps {}
+  set stats {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies cobia_part] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set gate [gate_of [$iterm getNet]]
+    set tap [tap_of [$iterm getNet]]
+    if {$gate eq "" || $tap eq ""} {
+      continue
+    }
+    dict set ::gate_taps $gate $tap
+    set arrival [expr {[dict get $corners $corner] * 1e12}]
+    if {[dict exists $stats $gate]} {
+      lassign [dict get $stats $gate] count sum low high
+      dict set stats $gate [list [incr count] [expr {$sum + $arrival}] [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+    } else {
+      dict set stats $gate [list 1 $arrival $arrival $arrival]
+    }
+  }
+  return [dict map {gate entry} $stats {
+    lassign $entry count sum low high
+    list $count [expr {$sum / $count}] $low $high
+  }]
+}
+
+# Links are added next to the gate's clock pin and taken from there, never beyond the gate's own.
+set ::gate_links {}
+proc change_gate_links {gate change} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  set clock [$inst findITerm CLK]
+  set links [expr {[dict exists $::gate_links $gate] ? [dict get $::gate_links $gate] : {}}]
+  if {$change > 0} {
+    if {![dict exists $::gate_index $gate]} {
+      dict set ::gate_index $gate [dict size $::gate_index]
+    }
+    set name clkbuf_gate_delay_[dict get $::gate_index $gate]_[incr ::chain_changes]
+    set net [$clock getNet]
+    $clock disconnect
+    lassign [$inst getLocation] x y
+    for {set link 0} {$link < $change} {incr link} {
+      set output [odb::dbNet_create $block ${name}_${link}_net]
+      $output setSigType CLOCK
+      set buffer [odb::dbInst_create $block $::chain_master ${name}_$link]
+      [input_iterm $buffer] connect $net
+      [output_iterm $buffer] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend links $buffer
+      set net $output
+    }
+    $clock connect $net
+  } elseif {$change < 0 && [llength $links]} {
+    set removed [expr {min(-$change, [llength $links])}]
+    set upstream [[input_iterm [lindex $links end-[expr {$removed - 1}]]] getNet]
+    $clock disconnect
+    foreach buffer [lrange $links end-[expr {$removed - 1}] end] {
+      set net [[output_iterm $buffer] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    $clock connect $upstream
+    set links [lrange $links 0 end-$removed]
+    set change [expr {-$removed}]
+  } else {
+    set change 0
+  }
+  dict set ::gate_links $gate $links
+  return $change
+}
+set ::gate_index {}
+
 # Links ahead of every partition clock pin buffer, added when a row's register chain is down to one
 # link and its latest tap is still after the target: the taps furthest from the spine then set the
 # target, and every partition pin waits for them by the same number of links, so the rows stay alike.
@@ -237,18 +348,26 @@ proc change_tap_chain {tap_chain tap_net change name} {
 # every tap's registers to their row's target, with links added or taken away
 proc balance_taps {pass} {
   set means [tap_means]
+  set gates [gate_stats slow]
   dict for {row entry} $::chain_rows {
     lassign $entry chain group_net taps
     set target [expr {[pin_arrival $row] + $::partition_insertion}]
     set new_taps {}
     set added 0
     set taken 0
+    set gate_added 0
+    set gate_taken 0
     foreach tap $taps {
       lassign $tap first tap_net
       set tap_chain [expr {[llength $tap] > 2 ? [lindex $tap 2] : [list $first]}]
+      set members [dict keys [dict filter $::gate_taps value [$first getName]]]
       set change 0
       if {[dict exists $means [$first getName]]} {
-        set change [expr {round(($target - [dict get $means [$first getName]]) / $::chain_delay_ps)}]
+        set latest [dict get $means [$first getName]]
+        if {[llength $members]} {
+          set latest [tcl::mathfunc::max {*}[lmap gate $members {lindex [dict get $gates $gate] 1}]]
+        }
+        set change [expr {round(($target - $latest) / $::chain_delay_ps)}]
         set change [expr {max($change, 1 - [llength $tap_chain])}]
       }
       set tap_chain [change_tap_chain $tap_chain $tap_net $change [$first getName]]
@@ -257,10 +376,20 @@ proc balance_taps {pass} {
       } else {
         incr taken [expr {-$change}]
       }
+      foreach gate $members {
+        set wanted [expr {round(($target - [lindex [dict get $gates $gate] 1]) / $::chain_delay_ps) - $change}]
+        set done [change_gate_links $gate $wanted]
+        if {$done > 0} {
+          incr gate_added $done
+        } else {
+          incr gate_taken [expr {-$done}]
+        }
+      }
       lappend new_taps [list $first $tap_net $tap_chain]
     }
     dict set ::chain_rows $row [list $chain $group_net $new_taps]
-    utl::info FLW 39 [format "pass %s, row %d: %d links added and %d taken over %d taps" $pass $row $added $taken [llength $taps]]
+    utl::info FLW 39 [format "pass %s, row %d: %d links added and %d taken over %d taps, %d added and %d taken at clock gates" \
+      $pass $row $added $taken [llength $taps] $gate_added $gate_taken]
   }
 }
 
@@ -424,6 +553,33 @@ dict for {row entry} $chain_rows {
       [expr {[dict get $means $name] - $target}] [expr {[dict get $fast_sums $name] / [dict get $fast_counts $name] - $fast_target}]]
   }
 }
+
+# each clock gate: registers, links, and its registers' offsets from the row's target at both corners
+set slow_gates [gate_stats slow]
+set fast_gates [gate_stats fast]
+set worst {slow 0.0 fast 0.0}
+dict for {gate entry} $slow_gates {
+  regexp {^clkbuf_tap_(\d+)_} [dict get $::gate_taps $gate] -> row
+  set target [expr {[pin_arrival $row] + $partition_insertion}]
+  set fast_target [expr {[fast_pin_arrival $row] + $fast_insertion}]
+  lassign $entry count mean low high
+  lassign [dict get $fast_gates $gate] fast_count fast_mean fast_low fast_high
+  foreach corner {slow fast} bounds [list [list [expr {$low - $target}] [expr {$high - $target}]] \
+    [list [expr {$fast_low - $fast_target}] [expr {$fast_high - $fast_target}]]] {
+    foreach bound $bounds {
+      if {abs($bound) > abs([dict get $worst $corner])} {
+        dict set worst $corner $bound
+      }
+    }
+  }
+  utl::info FLW 57 [format "%s under %s: %d registers, %d links, slow %+.0f ps (%+.0f to %+.0f), fast %+.0f ps (%+.0f to %+.0f)" \
+    $gate [dict get $::gate_taps $gate] $count [expr {[dict exists $::gate_links $gate] ? [llength [dict get $::gate_links $gate]] : 0}] \
+    [expr {$mean - $target}] \
+    [expr {$low - $target}] [expr {$high - $target}] [expr {$fast_mean - $fast_target}] [expr {$fast_low - $fast_target}] \
+    [expr {$fast_high - $fast_target}]]
+}
+utl::info FLW 58 [format "clock gates: %d gates, furthest register %+.0f ps off its row's target at slow and %+.0f ps at fast" \
+  [dict size $slow_gates] [dict get $worst slow] [dict get $worst fast]]
 
 foreach corner {slow fast} {
   set low 1e9
