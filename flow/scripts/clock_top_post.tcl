@@ -186,11 +186,11 @@ proc tap_means {} {
 
 # clock gates of the gate taps
 # A gate tap feeds every clock gate of its zone within the tap span, and its links were set from the
-# mean of all their registers. The gates' own delays differ by up to 100 ps at the slow corner, because
-# each ICGx1 drives the tree builder's root buffer at the centre of its registers, at the far end of a
-# wire as long as their spread (cts-top-41: u_apb.u_tenant_gate 174 ps at a slew of 419 ps, the table
-# bus gate of row 0 beside it 71 ps), so the tap met its target while its gates' registers stood 125 ps
-# late and 95 ps early. The tap's links now follow its latest gate, and every other gate of the tap gets
+# mean of all their registers. The gates' own delays differ by up to 134 ps at the slow corner, since
+# each ICGx1 drives the first buffer of its tree at the centre of its registers over up to 133 um of wire
+# (cts-top-41: u_apb.u_tenant_gate 174 ps at a slew of 419 ps, the table bus gate of row 0 beside it
+# 71 ps over 35 um), so the tap met its target while its gates' registers stood 125 ps late and 95 ps
+# early. The tap's links now follow its latest gate, and every other gate of the tap gets
 # links of its own ahead of its clock pin.
 proc gate_of {net} {
   if {[dict exists $::gate_memo [$net getName]]} {
