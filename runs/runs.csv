@@ -80,3 +80,5 @@ place-top-35,ab0f162,cobia_prs,detailed placement,-296.4,-76212,not run,not run,
 cts-top-35,ab0f162,cobia_prs,clock tree,-657.1,-515845,-38.0,not run,not run,,taps -11 to +18 ps at SS and -22 to +20 ps at FF; 7404 hold buffers; worst u_tblbus.tbl_sel[7] (runs/top_match.rst)
 grt-top-35,ab0f162,cobia_prs,global route (15 extra iterations),-228.1 (global route),-41644,-35.9 (global route),0,not run,,no overflow (1570 in grt-top-30); worst hdr_valid to the ports' tag registers behind hold buffers (runs/top_match.rst)
 grt-top-36,not committed (the flow's stage without -allow_congestion and without the clock nets' rule removed or the 5% reserve),cobia_prs,global route (failed with GRT-0116),not reached,,not reached,36 after 30 extra iterations,not run,,on cts-top-35 (runs/top_match.rst)
+cts-top-41,12c49d7,cobia_prs,clock tree,-286.1,-29009,-55.9,not run,not run,,taps -11 to +13 ps at SS but registers 855 to 1113 ps; gated registers -98 to +160 ps off; 631 hold buffers; hold repair stopped at u_apb.tenant_index[4]/SI (runs/top_closure.rst)
+cts-top-42,d450c5d,cobia_prs,clock tree,-286.1,-30724,-22.8,not run,not run,,gate taps follow their latest gate and the other gates take links of their own; registers 922 to 989 ps at SS and 532 to 609 ps at FF; gated registers within -31 to +35 ps; 691 hold buffers (runs/top_closure.rst)
