@@ -81,7 +81,7 @@ cts-top-35,ab0f162,cobia_prs,clock tree,-657.1,-515845,-38.0,not run,not run,,ta
 grt-top-35,ab0f162,cobia_prs,global route (15 extra iterations),-228.1 (global route),-41644,-35.9 (global route),0,not run,,no overflow (1570 in grt-top-30); worst hdr_valid to the ports' tag registers behind hold buffers (runs/top_match.rst)
 grt-top-36,not committed (the flow's stage without -allow_congestion and without the clock nets' rule removed or the 5% reserve),cobia_prs,global route (failed with GRT-0116),not reached,,not reached,36 after 30 extra iterations,not run,,on cts-top-35 (runs/top_match.rst)
 part-build-1,a472fd9,cobia_part,detailed route (stopped),-296.9 (global route),-5026 (clock tree),+7.9 (clock tree),0,not run,,from an empty build at 8 threads; miss counter with a register enable; clock tree -357.6 ps at u_tblacc.g_counter[3].value[31] where synthesis folded hdr_hit into the increment's carry chain (runs/partition_rebuild.rst)
-cts-top-36,12c49d7,cobia_prs,clock tree,-649.1,-495106,-25.4,not run,not run,,on place-top-35; taps may lose links and the partition pins' three links came off again; 6528 hold buffers; taps -11 to +13 ps at SS (runs/top_closure.rst)
+cts-top-36,12c49d7,cobia_prs,clock tree,-649.1,-495106,-25.4,not run,not run,,on place-top-35; taps may lose links and the partition pins' three links came off again; 10329 hold cells in the database (11206 in cts-top-35's); taps -11 to +13 ps at SS (runs/top_closure.rst)
 place-top-36,fd6aadf,cobia_prs,detailed placement,-442.2,-2863,not run,not run,not run,,a copy of the core reset's last stage for each row; synthesis merged the north copy into a row copy, so phv_valid took its reset from a row (runs/top_closure.rst)
 place-top-37,d3b9746,cobia_prs,detailed placement,-154.2,-1940,not run,not run,not run,,the reset pipeline copied whole for each row; only the tenant read fails (runs/top_closure.rst)
 cts-top-37,d3b9746,cobia_prs,clock tree,-335.9,-30367,-30.1,not run,not run,,7272 hold buffers; four partition pin links trimmed; top registers 825 to 1222 ps at SS (runs/top_closure.rst)
@@ -93,3 +93,5 @@ grt-top-39,7526f45 with repair in the top's own global route stage,cobia_prs,glo
 place-top-40,f912c22,cobia_prs,detailed placement,-446.1,-8758,not run,not run,not run,,tenant read as a two-cycle path and the match's tag bytes on every beat; the synthesis step's SDC lost the multicycle path so placement timed the read as one cycle (runs/top_closure.rst)
 cts-top-40,f912c22,cobia_prs,clock tree,-70.9,-8080,-40.0,not run,not run,,7317 hold cells; top registers 900 to 1032 ps at SS and 537 to 609 ps at FF; partition pins 345 to 374 ps at FF (runs/top_closure.rst)
 grt-top-40,f912c22 with the stage scripts of 527a60a,cobia_prs,global route (15 extra iterations),-32.4 (global route),-1517,-8.1 (global route),392 after the first route on M2 and M6 (one net across u_part1 at 594 um); none reported after the repair's reroutes,not run,,-60.2 ps and hold -49.2 ps before the stage's repair (runs/top_closure.rst)
+cts-top-41,12c49d7,cobia_prs,clock tree,-286.1,-29009,-55.9,not run,not run,,rerun of cts-top-39's stage; taps -11 to +13 ps at SS but registers 855 to 1113 ps; gated registers -98 to +160 ps off; 7297 hold cells; hold repair stopped at u_apb.tenant_index[4]/SI (runs/top_closure.rst)
+cts-top-42,d450c5d,cobia_prs,clock tree,-286.1,-30724,-22.8,not run,not run,,gate taps follow their latest gate and the other gates take links of their own; registers 922 to 989 ps at SS and 532 to 609 ps at FF; gated registers within -31 to +35 ps; 7357 hold cells (runs/top_closure.rst)
