@@ -93,5 +93,5 @@ grt-top-39,7526f45 with repair in the top's own global route stage,cobia_prs,glo
 place-top-40,f912c22,cobia_prs,detailed placement,-446.1,-8758,not run,not run,not run,,tenant read as a two-cycle path and the match's tag bytes on every beat; the synthesis step's SDC lost the multicycle path so placement timed the read as one cycle (runs/top_closure.rst)
 cts-top-40,f912c22,cobia_prs,clock tree,-70.9,-8080,-40.0,not run,not run,,7317 hold cells; top registers 900 to 1032 ps at SS and 537 to 609 ps at FF; partition pins 345 to 374 ps at FF (runs/top_closure.rst)
 grt-top-40,f912c22 with the stage scripts of 527a60a,cobia_prs,global route (15 extra iterations),-32.4 (global route),-1517,-8.1 (global route),392 after the first route on M2 and M6 (one net across u_part1 at 594 um); none reported after the repair's reroutes,not run,,-60.2 ps and hold -49.2 ps before the stage's repair (runs/top_closure.rst)
-cts-top-41,12c49d7,cobia_prs,clock tree,-286.1,-29009,-55.9,not run,not run,,rerun of cts-top-39's stage; taps -11 to +13 ps at SS but registers 855 to 1113 ps; gated registers -98 to +160 ps off; 7297 hold cells; hold repair stopped at u_apb.tenant_index[4]/SI (runs/top_closure.rst)
+cts-top-41,7526f45,cobia_prs,clock tree,-286.1,-29009,-55.9,not run,not run,,the database of cts-top-39 measured again (no run of its own); taps -11 to +13 ps at SS but registers 855 to 1113 ps; gated registers -98 to +160 ps off; 7297 hold cells; hold repair stopped at u_apb.tenant_index[4]/SI (runs/top_closure.rst)
 cts-top-42,d450c5d,cobia_prs,clock tree,-286.1,-30724,-22.8,not run,not run,,gate taps follow their latest gate and the other gates take links of their own; registers 922 to 989 ps at SS and 532 to 609 ps at FF; gated registers within -31 to +35 ps; 7357 hold cells (runs/top_closure.rst)

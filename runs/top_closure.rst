@@ -179,10 +179,10 @@ was stopped before it began, in favour of place-top-40.
 Clock gates' registers
 ======================
 
-Both runs are clock tree stages from the same top placement (the one
-``3_place.odb``, copied into a flow variant of each run). cts-top-41 ran the
-clock scripts of ``12c49d7``, and its log gives no thread count. cts-top-42
-ran ``d450c5d`` at 4 threads. Their logs agree line for line up to the tap
+Both are clock tree stages on the placement of place-top-39. cts-top-41 is
+the database of cts-top-39 itself (``7526f45``, 8 threads), measured again
+here, not a run of its own. cts-top-42 ran ``d450c5d`` at 4 threads on a copy
+of the same placement. Their logs agree line for line up to the tap
 balance (128 repeaters, 99 taps, the same row and register chains).
 
 Cause
