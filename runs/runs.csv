@@ -95,3 +95,6 @@ cts-top-40,f912c22,cobia_prs,clock tree,-70.9,-8080,-40.0,not run,not run,,7317 
 grt-top-40,f912c22 with the stage scripts of 527a60a,cobia_prs,global route (15 extra iterations),-32.4 (global route),-1517,-8.1 (global route),392 after the first route on M2 and M6 (one net across u_part1 at 594 um); none reported after the repair's reroutes,not run,,-60.2 ps and hold -49.2 ps before the stage's repair (runs/top_closure.rst)
 cts-top-41,7526f45,cobia_prs,clock tree,-286.1,-29009,-55.9,not run,not run,,the database of cts-top-39 measured again (no run of its own); taps -11 to +13 ps at SS but registers 855 to 1113 ps; gated registers -98 to +160 ps off; 7297 hold cells; hold repair stopped at u_apb.tenant_index[4]/SI (runs/top_closure.rst)
 cts-top-42,d450c5d,cobia_prs,clock tree,-286.1,-30724,-22.8,not run,not run,,gate taps follow their latest gate and the other gates take links of their own; registers 922 to 989 ps at SS and 532 to 609 ps at FF; gated registers within -31 to +35 ps; 7357 hold cells (runs/top_closure.rst)
+part-build-2,48112cf,cobia_part,GDS and hold ECO,+35.3 (sign-off),0,-26.1 (sign-off FF),0,0 after detailed route,,from an empty build at 8 threads; placement +2.72 ps; clock tree -3.84 ps with hold -3.72 ps; global route +11.38 ps; eco_vt 485 swaps (runs/partition_rebuild.rst)
+signoff-part-8,14bd7b9,cobia_part,sign-off run with --record,+35.3,,-26.1 FF,,drc and lvs pass,,SIGNOFF FAIL: 25 passed; slack (hold 33 endpoints) clocks (port-register skew 72.2 to 77.3 ps) electrical (2 slew pins at 0.3218 ns) (runs/partition_rebuild.rst)
+eco-part-11,not committed (hold buffers after the threshold swap),cobia_part,hold ECO (failed with DPL-0036),not reached,,not reached,,not run,,all 86 buffers unplaced: the fill's decap cells leave no free site (runs/partition_rebuild.rst)
