@@ -20,22 +20,24 @@ tenant table, its wires spill over `u_part2` at 350 to 450 um.
 
 The partition is signed off on the flow of commit `91af32a`, whose build
 part-outline-3 with the hold ECO eco-part-10 gives `SIGNOFF PASS cobia_part` in
-signoff-part-7. The committed partition flow has changed since
-(runs/partition_clock.rst), and `a472fd9` gives the partition's miss counter a
-register enable instead of a clock gate (specification, sections Clocks and RTL
-freeze, design review row T5). The partition is being rebuilt, so a partition built
-from this checkout is not yet signed off. The top is not signed off. The open items
-stand in signoff/pending, each with its figure.
+signoff-part-7. Built from an empty build on the committed flow (part-build-2,
+flow of `48112cf`), the partition routes clean but is not signed off:
+signoff-part-8 fails on hold (-26.1 ps at FF, 33 endpoints), port-register skew
+(72 to 77 ps against 47) and two slew pins (runs/partition_rebuild.rst). The top
+is not signed off. Since the RTL changes after the freeze (specification, section
+RTL freeze, review rows T1 to T8) its global route has no overflow and misses
+setup by 32.4 ps after the stage's repair (grt-top-40), and its detailed route
+was started on that database (runs/top_closure.rst). The open items stand in
+signoff/pending, each with its figure.
 
 ## Targets and results
 
-The figures come from commit `c3c8f23` and the runs it names, and `a472fd9` changed
-the partition RTL after those runs. The top's sign-off figures are of the design
-with one tenant table, and the top with a copy for each row (`ab0f162`) has run only
-through global route. Sign-off timing is at SS and FF with extracted parasitics and
-5% derates. Paths that touch the SRAMs rest on their typical-only views and are
-estimates. How the design reached this state is in runs/history.rst, which lists
-every run record in runs/.
+The figures come from commit `8ead8ae` and the runs it names. The top's sign-off
+figures are of the design with one tenant table (`f35fd34`), and the top since the
+table copies has run through global route only. Sign-off timing is at SS and FF
+with extracted parasitics and 5% derates. Paths that touch the SRAMs rest on their
+typical-only views and are estimates. How the design reached this state is in
+runs/history.rst, which lists every run record in runs/.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -46,23 +48,24 @@ every run record in runs/.
 | coverage | 90% of lines and branches | passes at both levels (3 of 3 items each) | `make test`, `485b216` |
 | mutants | 26 of 30 and 14 of 20 caught | 48 of 50 at the top, and a survivor proved equivalent with ideal synchronizers (`make -f formal.mk check-apb-queued`) | `make test`, `08d1a00` (later runs in tb/README.rst) |
 | no control output unknown after reset | four-state simulation | passes | `make check-reset-x`, `0d5952a` |
-| bridge hold rule | specification, APB crossing | 234 hold pulses, each seen by pclk | `make check-hold-rule`, `08d1a00` |
+| bridge hold rule | specification, APB crossing | 234 hold pulses, each seen by pclk | `make check-hold-rule`, `6a66628` |
+| tenant read in two cycles | constraints, tenant read | 118 tenant accesses, each taking its data at least two cycles after its index; the failing copy is caught | `make check-tenant-read` and `-fails`, `6a66628` |
 | CI time | about 20 minutes | not measured, since no run record times `make test` | none |
-| both levels from a clean build | every target through `make signoff` | not run as one run, though part-outline-3 was built from an empty build and the top's runs were made by hand from the committed scripts | runs/partition_grid.rst, runs/top_frozen.rst |
+| both levels from a clean build | every target through `make signoff` | not run as one run; the partition was built from an empty build (part-build-2) and the top's runs were made by hand from the committed scripts | runs/partition_rebuild.rst, runs/top_closure.rst |
 
 | partition target | specification | measured | run, commit |
 |---|---|---|---|
 | cells and extractors | about 24,000 (estimate), 4 extractors planned and 2 to 6 accepted | 25,372 at synthesis with `EXTRACTORS` = 4, 34,991 routed | signoff-part-7 `3d06887`, eco-part-10 `91af32a`, runs/cell_count.rst `c7240a8` |
-| utilization | 53% | 53.3% (53.8% with taps) of a 158.976 um square | `make utilization` on eco-part-10, `91af32a` |
-| SLVT share | at most 32% | 6.9% | `make slvt-share-part`, `91af32a` |
-| setup at placement | zero at the 95 ps margin | -17.6 ps (miss), +2.66 ps in the flow since | part-outline-3 `260092e`, part-clock-4 `6d2dd89` |
-| setup at clock tree | zero at the 57 ps margin | +0.06 ps with hold +6.9 ps, -17.73 ps (miss) in the flow since, at the clock gate that `a472fd9` removes | part-outline-3 `260092e`, part-clock-4 `6d2dd89` |
-| setup at global route | zero at the 29 ps margin, no overflow | +9.95 ps, no overflow, +2.36 ps in the flow since | part-outline-3 `260092e`, part-clock-4 `6d2dd89` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS cobia_part, 27 passed, slew, DRC, LVS, equivalence and simulations among them | signoff-part-7 `3d06887` |
-| setup and hold at sign-off | at least 0 | setup +9.9 ps at SS, hold +1.8 ps at FF | same |
+| utilization | 53% | 53.3% (53.8% with taps) of a 158.976 um square, 52.7% in the rebuild | `make utilization` on eco-part-10 `91af32a`, on part-build-2 `14bd7b9` |
+| SLVT share | at most 32% | 6.9%, 7.2% in the rebuild | `make slvt-share-part`, `91af32a` and `14bd7b9` |
+| setup at placement | zero at the 95 ps margin | -17.6 ps (miss), +2.72 ps in the rebuild | part-outline-3 `260092e`, part-build-2 `48112cf` |
+| setup at clock tree | zero at the 57 ps margin | +0.06 ps with hold +6.9 ps, -3.84 ps with hold -3.72 ps in the rebuild (miss) | part-outline-3 `260092e`, part-build-2 `48112cf` |
+| setup at global route | zero at the 29 ps margin, no overflow | +9.95 ps, +11.38 ps in the rebuild, no overflow in either | part-outline-3 `260092e`, part-build-2 `48112cf` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS cobia_part, 27 passed, slew, DRC, LVS, equivalence and simulations among them; the rebuild SIGNOFF FAIL, 25 passed, slack, clocks and electrical failed (miss) | signoff-part-7 `3d06887`, signoff-part-8 `14bd7b9` |
+| setup and hold at sign-off | at least 0 | setup +9.9 ps at SS, hold +1.8 ps at FF; the rebuild setup +35.3 ps, hold -26.1 ps at FF on 33 endpoints (miss) | signoff-part-7, signoff-part-8 |
 | static drop | at most 0.5% a rail | 0.40% VDD, 0.40% VSS | same |
-| port-register skew | 5% of the period (47 ps) from the mean | 51.9 ps at SS (miss), 42.3 ps at FF, the sign-off clocks check passes | `make port-skew-part-SS` and `-FF`, `91af32a` |
-| global route against extracted slack | 90% of 1,000 endpoints within 20 ps | 84.9% (miss) on the refitted layer file, 56.3% before | `make correlation-part` on part-outline-3, `fd421e6` |
+| port-register skew | 5% of the period (47 ps) from the mean | 51.9 ps at SS (miss), 42.3 ps at FF; the rebuild 72.2 ps at SS and 77.3 ps at FF, failing the sign-off clocks check (miss) | `make port-skew-part-SS` and `-FF`, `91af32a` and `14bd7b9` |
+| global route against extracted slack | 90% of 1,000 endpoints within 20 ps | 82.1% in the rebuild on the refitted layer file, mean +3.2 ps (miss); 56.3% on the first fit | `make correlation-part` on part-build-2, `14bd7b9` |
 | scan shift | every chain | 8 of 8 chains, 4,799 flops | `make check-scan-shift-part`, `91af32a` |
 
 | top target | specification | measured | run, commit |
@@ -71,9 +74,9 @@ every run record in runs/.
 | outline | about 1:2, fixed at RTL freeze | 354.048 x 707.904 um, die area goal met | signoff-top-4 `f35fd34` |
 | channels between partitions | at most 12 um | 11.904 um | `make channel-widths` on route-top-30, `f35fd34` |
 | SLVT share | at most 32% | 12.5% | `make slvt-share-top` on route-top-30, `f35fd34` |
-| setup at placement | zero at the 95 ps margin | -275.0 ps (miss), -296.4 ps with a table copy for each row (miss) | place-top-22 `d418db5`, place-top-35 `ab0f162` |
-| setup at clock tree | zero at the 57 ps margin | -492.6 ps (miss) with hold -41.1 ps after 5,483 hold buffers, -657.1 ps with the copies (miss) | cts-top-25 `d418db5`, cts-top-35 `ab0f162` |
-| global route | no overflow, zero at the 29 ps margin | 1,570 overflow and setup -331.5 ps (miss), with the copies no overflow but setup -228.1 ps (miss) | grt-top-30 `f35fd34`, grt-top-35 `ab0f162` |
+| setup at placement | zero at the 95 ps margin | -154.2 ps (miss) with the reset pipeline copied for each row; -446.1 ps on the current RTL, whose tenant read lost its two cycles in the synthesis step's SDC (fixed, not rerun) | place-top-37 `d3b9746`, place-top-40 `f912c22` |
+| setup at clock tree | zero at the 57 ps margin | -70.9 ps with hold -40.0 ps and 7,317 hold cells (miss) | cts-top-40 `f912c22` |
+| global route | no overflow, zero at the 29 ps margin | no overflow after the stage's repair, setup -32.4 ps and hold -8.1 ps (miss); 1,570 overflow with one table (grt-top-30) | grt-top-40, `f912c22` with the stage scripts of `527a60a` |
 | detailed route | no violations | 11,215 after the flow's two bounded iterations (miss) | route-top-30 `f35fd34` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed, routing, drc, lvs, slack, clocks and electrical open, and ir and levels failed only on pending rows since removed | signoff-top-4 `f35fd34` |
 | setup and hold at sign-off, with port budgets of 425 ps in, 375 ps out and 4 ns on APB | at least 0 | setup -404.3 ps SS, -137.9 ps TT, met at FF, hold -89.9 ps SS, -54.7 ps FF (miss) | same |
@@ -96,7 +99,7 @@ Verilog, KLayout, and Python 3.11 with pytest. SymbiYosys runs formal.mk outside
 
 | target | what it does |
 |---|---|
-| `make test` | what CI runs (.ci/run): model, cases, bench with coverage and mutants, four-state reset, hold rule, the placed partition's floorplan and flow checks, early sign-off of both levels |
+| `make test` | what CI runs (.ci/run): model, cases, bench with coverage and mutants, four-state reset, hold rule and tenant read probes with their failing copies, the placed partition's floorplan and flow checks, early sign-off of both levels |
 | `make place-part`, `make route-part` | partition through placement, or through detailed route (`make grt-part` stops after global route) |
 | `make eco-part` | partition to GDS, then hold repair of the routed partition by threshold swap |
 | `make final-top` | the partition's ECO and views, then the top through its own global route stage, detailed route and GDS merge |
