@@ -382,7 +382,11 @@ Sign-off state
 The partition is signed off: ``signoff-part-7`` gives ``SIGNOFF PASS
 cobia_part`` on ``eco-part-10`` (setup +9.9 ps, hold +1.8 ps). Its own
 measurements still miss the port-register skew at SS (51.9 ps against 47)
-and the correlation of global-route to extracted slack (56.3% against 90%).
+and the correlation of global-route to extracted slack (84.9% against 90%
+on the refitted layer file). The views here are those of ``eco-part-10``.
+The partition rebuilt on the current flow (``part-build-2``) is not signed
+off: ``signoff-part-8`` fails on hold (-26.1 ps at FF), port-register skew
+(77.3 ps at FF) and two slew pins, and its correlation is 82.1%.
 
 The top is not signed off. Its run ``signoff-top-4`` on ``route-top-30``
 passes 21 checks, among them equivalence, RTL and gate simulation, power and
