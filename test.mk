@@ -35,8 +35,9 @@ check-reset-x:
 # a copy of cobia_port_out without the reset of phv_valid must fail
 check-reset-x-fails:
 	mkdir -p $(RESET_X)/bad
-	sed -e "/phv_valid <= 8'h00;/d" rtl/cobia_port_out.sv > $(RESET_X)/bad/cobia_port_out.sv
-	! grep -q "phv_valid <= 8'h00;" $(RESET_X)/bad/cobia_port_out.sv
+	grep -q "phv_valid\[port\] <= 1'b0;" rtl/cobia_port_out.sv
+	sed -e "/phv_valid\[port\] <= 1'b0;/d" rtl/cobia_port_out.sv > $(RESET_X)/bad/cobia_port_out.sv
+	! grep -q "phv_valid\[port\] <= 1'b0;" $(RESET_X)/bad/cobia_port_out.sv
 	if scripts/reset_four_state.sh --out $(RESET_X)/bad_run \
 		--replace rtl/cobia_port_out.sv=$(RESET_X)/bad/cobia_port_out.sv > $(RESET_X)/bad.log 2>&1; then \
 		cat $(RESET_X)/bad.log; echo "reset_four_state passed phv_valid without its reset"; exit 1; fi
