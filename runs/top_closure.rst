@@ -362,3 +362,43 @@ left as they were. A larger gate cell, or a gate placed at its registers'
 centre, was not tried. Both runs stop at the clock tree stage, and neither
 was taken through global route or sign-off. The fast corner's hold after
 repair was not probed apart from the stage's own report.
+
+Detailed route
+==============
+
+route-top-40 runs the flow's detailed route, with no bound on its iterations,
+on grt-top-40 at 8 threads (scripts of ``527a60a``). Its violations by
+iteration were::
+
+   17970 4157 2658 507 359 291 276 269 268 268 258 252 153 125 119 106 102 129 118 106 103 95 87 87 87
+
+after 1 h 50 min, when this record was written; the route was still running
+and had not written its database. The report after 15 iterations holds 106
+violations, 99 of them shorts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - violations
+     - cause
+   * - y = 591 um across ``u_part1``, on M6
+     - 77
+     - ``net17062``, a two-pin net between repeaters that the global route
+       stage's ``repair_design`` placed in the spine at (180.6, 627.8) um and
+       in the east strip at (343.2, 606.4) um. Its straight path crosses the
+       partition, where the router has no M2 to M6 capacity, and the first
+       global route kept 392 overflow on it.
+   * - x = 0 to 40 um, y = 520 to 560 um
+     - 29
+     - shorts with VDD and VSS and between header nets (``net475``, header
+       data into ``u_port_in.part_data[503]`` in the channel below row 0),
+       where the lowest header pins of ``u_part0`` meet the channel's mouth;
+       the flow's global route stage kept its 27 overflow in the same place
+       (grt-top-37)
+
+Both causes lie in the global route stage, not in the detailed route: a
+repeater pair of the stage's repair that straddles a partition, and the pin
+access at one channel mouth. Neither the GDS, the sign-off run nor the own
+checks were run on the top's new design, and its layout and congestion
+pictures after the table copies were not made.
