@@ -402,3 +402,16 @@ repeater pair of the stage's repair that straddles a partition, and the pin
 access at one channel mouth. Neither the GDS, the sign-off run nor the own
 checks were run on the top's new design, and its layout and congestion
 pictures after the table copies were not made.
+
+Target at the midpoint
+======================
+
+The clock script compares the partition pins' late arrival at SS with the
+registers' midpoint of early and late arrival, which aims every top register
+about 35 ps after the partition registers at SS. cts-top-43 read the pins at
+their midpoint too, on the placement of place-top-40 with the scripts of
+``d450c5d`` (a scratch change, 4 threads). SS came out balanced, but every tap
+was then 16 to 52 ps early at FF (-22 to +10 ps in cts-top-42), and setup at
+the stage was -111.9 ps with hold -27.0 ps. The two corners' balance rests on
+the late reading at SS, so the change was not kept; the top registers' target
+stays as it was.
