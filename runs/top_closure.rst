@@ -372,7 +372,8 @@ iteration were::
 
    17970 4157 2658 507 359 291 276 269 268 268 258 252 153 125 119 106 102 129 118 106 103 95 87 87 87
 
-after 1 h 50 min, when this record was written; the route was still running
+and then 75 to 74 through iteration 42, after 2 h 20 min, when this record was
+last brought up to date; the route was still running
 and had not written its database. The report after 15 iterations holds 106
 violations, 99 of them shorts:
 
