@@ -735,6 +735,25 @@ buffers beside the partitions' pins. The top's scan chains take their
 registers channel band by channel band and, between two bands, along the
 strip, so that no scan hop crosses a partition horizontally.
 
+The west strip holds the header input registers, the first register stage
+of the partition inputs and each row's tenant table copy and match. The 5%
+derates on the top's register latency leave each header input about 53 ps
+of hold to cover at FF, which the clock tree stage repairs with about six
+BUFx2, the slowest buffer that the kit's don't-use list leaves, next to the
+input's register. Placed freely, the strip's cells gathered beside each row's
+header pins and left the stretches near the channels almost empty, and the
+hold buffers then filled those bands to 87% of their area. After global
+placement the strip is therefore read as one line along its height, cut at
+the channel mouths, in which each cell takes the length that its area fills
+at 55% of the strip's width and each register that a header input reaches
+through buffers takes the area of ten BUFx2 more. The cells keep their order
+and their row's stretch and move as little as that allows (the single-row
+step of the Abacus legalizer); the crossing registers held in the channel
+bands stay where they are. Spread evenly over the whole strip instead, the
+cells moved 37 um on average and overflowed the global route beside the
+first row's partition pins, and spread over the mouths they overflowed it at
+the mouth below the first row.
+
 The routed partition's hold at the fast corner is repaired on its extracted
 parasitics by giving cells on the failing paths the next slower threshold
 flavour of the same layout, so that no wire moves.

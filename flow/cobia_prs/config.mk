@@ -62,6 +62,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl
 # the spine beside the partitions is closed to placement and legalization; cts_pre.tcl opens it for the
 # clock tree and repair (spine_rows.tcl)
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spine_rows_hide.tcl
+# after global placement the west strip's densest stretches widen, each header input register keeping room
+# for its hold buffers (strip_spread.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place_top.tcl
+export TOP_STRIP_DENSITY ?= 0.55
+export TOP_STRIP_HOLD_CELLS ?= 10
 # clock: the span of a local tap of the top register tree along its strip or channel (clock_top.tcl)
 export TOP_TAP_SPAN = 40
 # the longest stretch of the clock spine between two BUFx24
