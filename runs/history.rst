@@ -331,6 +331,10 @@ Records
      - both levels from an empty build on the kit's don't-use list and the top's clock rule
      - build-1: part-build-5, signoff-part-14, part-margin-1, place-top-49, cts-top-58, grt-top-50,
        route-top-51, route-probe-1
+   * - runs/west_strip.rst
+     - the top's west strip widened for its hold buffers, the held-clock repair's limit, the
+       partition's late leaves
+     - place-top-50 to -54, cts-top-59 to -63, grt-top-51 to -58, part-probe-1 to -4
    * - runs/top_closure.rst
      - the top's reset copies, tenant read, tag bytes, clock trim, gate taps, detailed route,
        waypoints, clock trunk, matched spine, gates beside their registers, memory pins

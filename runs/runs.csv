@@ -164,3 +164,24 @@ cts-top-58,d44bca0,cobia_prs,clock tree (build-1),-70.97,,-158.68,not run,not ru
 grt-top-50,d44bca0,cobia_prs,global route (build-1),-11.80,-43,-16.70,0 after the first route and after the repair,not run,,the tree builder's rule kept on 519 clock nets (29 added from the port to the partition clock pins); 1007 hold insertions; 19581 hold cells (runs/full_build.rst)
 route-top-51,a660a78 (make route-top-grt),cobia_prs,detailed route (build-1; still running at the landing),not reached,,not reached,0 (global route),3980 after 9 iterations,,unbounded at 8 threads on grt-top-50 with the clock rule: 37182 15717 13914 7030 5818 4898 4392 4266 3980; 3 h 36 min to that point (runs/full_build.rst)
 route-probe-1,40d87ac (scripts/route_without_ndr.tcl; run just before its commit),cobia_prs,the router's first two iterations on grt-top-50 with the clock rule taken off,not measured,,not measured,,27207 then 10270,,8905 of the 10270 in the 12 um west strip; 7 threads (runs/full_build.rst)
+place-top-50,647669f with an even spread of the west strip,cobia_prs,detailed placement (copy of build-1),-69.78,-288,not run,not run,not run,,every strip cell moved to an even share of the strip's height; 37.3 um on average (runs/west_strip.rst)
+cts-top-59,647669f with an even spread of the west strip,cobia_prs,clock tree,-85.77,,+5.44,not run,not run,,9089 hold buffers; densest 25 um stretch of the strip 64% (runs/west_strip.rst)
+grt-top-51,647669f with an even spread of the west strip,cobia_prs,global route (stopped),not measured,,not measured,11884 edges after 10 extra iterations,not run,,overflow at x 0 to 36 um and y 525 to 625 um; the router took the rule off 8 table copy gate nets (runs/west_strip.rst)
+place-top-51,647669f with strip_spread at 42%,cobia_prs,detailed placement,-20.03,-105,not run,not run,not run,,13880 strip cells moved 4.5 um on average (runs/west_strip.rst)
+cts-top-60,647669f with strip_spread at 42%,cobia_prs,clock tree,-70.38,-284,-113.20,not run,not run,,12425 hold buffers; RSZ-0064; densest stretch 80% (runs/west_strip.rst)
+place-top-52,647669f with strip_spread at 50% and room for 6 BUFx2,cobia_prs,detailed placement,+0.37,0,not run,not run,not run,,1223 header registers with room; cells moved 6.2 um on average (runs/west_strip.rst)
+cts-top-61,647669f with strip_spread at 50% and room for 6 BUFx2,cobia_prs,clock tree,-87.33,-396,-28.15,not run,not run,,13426 hold buffers; RSZ-0064; densest stretch 82% (runs/west_strip.rst)
+grt-top-52,647669f with strip_spread at 50% and room for 6 BUFx2,cobia_prs,global route (stopped),not measured,,not measured,118 edges at iteration 5,not run,,overflow at the channel mouth below the first row; rule taken off 6 gate nets (runs/west_strip.rst)
+place-top-53,647669f with strip_spread at 55% and room for 10 BUFx2,cobia_prs,detailed placement,-3.04,,not run,not run,not run,,cells moved 7.5 um on average (runs/west_strip.rst)
+cts-top-62,647669f with strip_spread at 55% and room for 10 BUFx2,cobia_prs,clock tree,-115.47,,-26.33,not run,not run,,13044 hold buffers; densest stretch 85% at a channel mouth (runs/west_strip.rst)
+grt-top-53,647669f with strip_spread at 55% and room for 10 BUFx2,cobia_prs,global route (stopped),not measured,,not measured,128 edges at iteration 10,not run,,overflow at the channel mouth below the first row; rule taken off 3 gate nets (runs/west_strip.rst)
+place-top-54,1a693c4,cobia_prs,detailed placement,-23.14,,not run,not run,not run,,strip stretches cut at the channel mouths filled to 85 94 91 65%; 13964 cells moved 9.8 um on average (runs/west_strip.rst)
+cts-top-63,1a693c4,cobia_prs,clock tree,-59.83,,-67.74,not run,not run,,9043 hold buffers; RSZ-0064 on the pclk held-clock scan hop; densest stretch 70% (runs/west_strip.rst)
+grt-top-54,1a693c4,cobia_prs,global route (repair stopped by hand),+6.33 before repair,0,-51.86 before repair,0 after 3 extra iterations,not run,,hold repair stopped at iteration 1880 with the worst endpoint held at -6.685 ps since iteration 500 and 2359 insertions; not kept (runs/west_strip.rst)
+grt-top-55,1a693c4 with -max_passes 1000 on the repair,cobia_prs,global route (repair stopped by hand),+6.33 before repair,0,-51.86 before repair,0,not run,,the bound did not stop the hold repair; stopped at iteration 1690 (runs/west_strip.rst)
+grt-top-56,1a693c4 with -max_iterations 1000 on the repair,cobia_prs,global route (repair stopped by hand),+6.33 before repair,0,-51.86 before repair,0,not run,,the bound did not stop the hold repair; stopped at iteration 1280 (runs/west_strip.rst)
+grt-top-57,1a693c4 with -max_buffer_percent 3 on the repair,cobia_prs,global route (stopped by RSZ-0060),+6.33 before repair,0,-51.86 before repair,0,not run,,the repair reached its bound after 1999 hold buffers and the error ended the stage unwritten (runs/west_strip.rst)
+grt-top-58,the next commit's flow,cobia_prs,global route,+6.33,0,-12.05,0 after 3 extra iterations and after the repair,not run,,the rule on 524 clock nets and none taken off; the hold repair ended at its bound (RSZ-0060) after 1999 hold buffers (runs/west_strip.rst)
+part-probe-1,647669f with the long-wire repeaters left in place,cobia_part,clock tree (probe),+5.45,,-8.98,not run,not run,,port registers 346.0 to 437.3 ps at SS; furthest 70.3 ps from the mean (runs/west_strip.rst)
+part-probe-3,647669f with late leaf buffers re-driven,cobia_part,clock tree (probe),+5.50,,-8.98,not run,not run,,1 of 16 late leaves of the register tree found a branch net within 25 um (runs/west_strip.rst)
+part-probe-4,647669f with CTS_BUF_DISTANCE=60,cobia_part,clock tree (probe),+5.10,,-35.27,not run,not run,,one long wire with two repeaters as before (runs/west_strip.rst)

@@ -45,7 +45,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing_helper
+# The hold repair may insert at most 3% of the instances as buffers (about 2,000), and ends with RSZ-0060
+# when it reaches that bound; the endpoints left then stand in the stage's report. Its last endpoints are
+# scan hops in the pclk domain behind the held clock, where each further iteration adds a buffer without a
+# gain: on grt-top-54 the worst stayed at -6.685 ps from iteration 500 and the failing total at -26.6 ps
+# from iteration 1,000 to 2,000, while the buffers grew from 1,479 to 2,478 (runs/west_strip.rst).
+if {[catch {repair_timing_helper -max_buffer_percent 3} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  utl::warn FLW 71 "global route: the hold repair reached its buffer bound (RSZ-0060)"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
