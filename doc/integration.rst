@@ -401,11 +401,16 @@ double-spacing rule on its clock nets. On that flow the partition
 (``part-build-5``) gives ``SIGNOFF FAIL cobia_part`` in ``signoff-part-14``:
 setup +34.5 ps at SS and static drop 0.36% pass, but hold misses by 9.8 ps at
 FF on 25 header inputs, whose capture registers stand 63 ps after the port
-registers' mean. The partition of the earlier flow (``part-build-4``) was
+registers' mean, on leaves of the ungated register tree behind two long-wire
+repeaters of the tree builder. The partition of the earlier flow (``part-build-4``) was
 signed off (``signoff-part-10``: setup +34.2 ps, hold +5.2 ps); that flow gave
 its clock tree stage the kit's hold buffers, against the kit's don't-use list.
-The top of the committed flow reached global route without overflow
-(``grt-top-50``) and has no routed database yet.
+The top of the committed flow reaches global route without overflow, with
+setup met at the stage's margin and hold at -12.05 ps (``grt-top-58``, on
+``part-build-5``'s global-route views). Its detailed route
+(``route-top-52``) went from 23,068 violations to 59 in five iterations and
+had not ended at this writing, so the top has no finished database on this
+flow yet.
 
 The newest routed top is ``route-top-50`` of the earlier flow, with the
 route ECO ``eco-route-5`` and the hold ECO (``eco-top``). Its sign-off run

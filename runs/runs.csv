@@ -181,7 +181,9 @@ grt-top-54,1a693c4,cobia_prs,global route (repair stopped by hand),+6.33 before 
 grt-top-55,1a693c4 with -max_passes 1000 on the repair,cobia_prs,global route (repair stopped by hand),+6.33 before repair,0,-51.86 before repair,0,not run,,the bound did not stop the hold repair; stopped at iteration 1690 (runs/west_strip.rst)
 grt-top-56,1a693c4 with -max_iterations 1000 on the repair,cobia_prs,global route (repair stopped by hand),+6.33 before repair,0,-51.86 before repair,0,not run,,the bound did not stop the hold repair; stopped at iteration 1280 (runs/west_strip.rst)
 grt-top-57,1a693c4 with -max_buffer_percent 3 on the repair,cobia_prs,global route (stopped by RSZ-0060),+6.33 before repair,0,-51.86 before repair,0,not run,,the repair reached its bound after 1999 hold buffers and the error ended the stage unwritten (runs/west_strip.rst)
-grt-top-58,the next commit's flow,cobia_prs,global route,+6.33,0,-12.05,0 after 3 extra iterations and after the repair,not run,,the rule on 524 clock nets and none taken off; the hold repair ended at its bound (RSZ-0060) after 1999 hold buffers (runs/west_strip.rst)
+grt-top-58,35e7911,cobia_prs,global route,+6.33,0,-12.05,0 after 3 extra iterations and after the repair,not run,,the rule on 524 clock nets and none taken off; the hold repair ended at its bound (RSZ-0060) after 1999 hold buffers (runs/west_strip.rst)
 part-probe-1,647669f with the long-wire repeaters left in place,cobia_part,clock tree (probe),+5.45,,-8.98,not run,not run,,port registers 346.0 to 437.3 ps at SS; furthest 70.3 ps from the mean (runs/west_strip.rst)
 part-probe-3,647669f with late leaf buffers re-driven,cobia_part,clock tree (probe),+5.50,,-8.98,not run,not run,,1 of 16 late leaves of the register tree found a branch net within 25 um (runs/west_strip.rst)
 part-probe-4,647669f with CTS_BUF_DISTANCE=60,cobia_part,clock tree (probe),+5.10,,-35.27,not run,not run,,one long wire with two repeaters as before (runs/west_strip.rst)
+route-top-52,35e7911,cobia_prs,detailed route on grt-top-58 (still running at the landing),not reached,,not reached,0 (global route),59 after 5 iterations,,8 threads: 23068 4811 3582 205 59; about 1 h 50 min to the end of iteration 4 (runs/west_strip.rst)
+route-probe-2,35e7911 (scripts/route_without_ndr.tcl),cobia_prs,the router's first iteration on grt-top-58 with every non-default rule taken off,not measured,,not measured,,16884 after iteration 0,,7 threads beside route-top-52; stopped 30% into iteration 1 (runs/west_strip.rst)

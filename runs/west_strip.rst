@@ -114,7 +114,7 @@ it, the first was stopped by hand at iteration 1,690 and the second at
 1,280, each in the same state. With ``-max_buffer_percent 3`` (grt-top-57) the
 repair stopped at its bound after 1,999 hold buffers, but RSZ-0060 is an error
 and ended the stage before it wrote its database. ``grt_top.tcl`` now takes
-that error as the repair's end and goes on (grt-top-58, ``2b7c1f0``'s flow):
+that error as the repair's end and goes on (grt-top-58, flow of ``35e7911``):
 no overflow, the rule on 524 clock nets and none taken off, setup +6.33 ps
 and hold -12.05 ps against the stage's margins after 1,999 hold buffers
 (grt-top-50: -11.80 and -16.70 ps).
@@ -157,3 +157,62 @@ parasitics, against the mean of all 4,800 registers (384.6 ps at SS):
 
 The partition is therefore not rebuilt in this session, and its hold miss at
 FF stands as in signoff-part-14.
+
+Detailed route
+==============
+
+route-top-52 is the flow's detailed route on grt-top-58 (8 threads), in the
+same build. Its violations by iteration, against the two earlier routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - route-top-50 (earlier flow, kit's hold buffers, no rule)
+     - route-top-51 (build-1)
+     - route-top-52 (grt-top-58)
+   * - 0
+     - 17,549
+     - 37,182 (33 min)
+     - 23,068 (31 min)
+   * - 1
+     - 3,895
+     - 15,717 (48 min)
+     - 4,811 (43 min, 36 of them beside route-probe-2)
+   * - 2
+     - 2,826
+     - 13,914 (25 min)
+     - 3,582 (18 min)
+   * - 3
+     - 149
+     - 7,030 (27 min)
+     - 205 (11 min)
+   * - 4
+     - 47
+     - 5,818 (18 min)
+     - 59 (3 min)
+Iteration 0 of route-top-52 left 23,068 violations, most of them end-of-line
+keep-out, shorts and spacing on M2 to M4 (4,594 of them marked for recheck)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    544      0    805      0     58      0      4      0
+   EOL                  0    589      0    412      0    307      0     68      0      3      0      0
+   Metal Spacing        3    514      0   2203      0   1047      0    600      0     34      0      0
+   Recheck             19   1888      0   1485      0    878      0    291      0     32      0      1
+   Short                0   1856    121   1342     19    915    101    687     15    110      3      5
+   eolKeepOut           0   3052      0   1316      0   1329      0    400      0     12      0      0
+
+The route converges as the earlier flow's did, from a higher start: after
+iteration 2 it stands about 27% above route-top-50 and at a quarter of
+route-top-51, and after iteration 4 at 59 violations against 47. It was
+still running at this record's landing and ends with the session; its later
+iterations, report and database are not kept, and the route ECO, finish, hold
+ECO and sign-off run were not reached.
+
+route-probe-2 routed grt-top-58 with every non-default rule taken off
+(``scripts/route_without_ndr.tcl`` in a copy of the build, 7 threads beside
+route-top-52), for the router's first two iterations. Its first iteration left 16,884 violations against route-top-52's
+23,068, so the rule accounts for about a quarter of them, as it did on
+build-1's global route (route-probe-1: 27,207 against 37,182). The probe was
+stopped 30% into its second iteration, to give route-top-52 the machine's
+cores, and has no report.

@@ -31,8 +31,11 @@ reads `SIGNOFF FAIL cobia_part`, 26 checks passed: setup +34.5 ps at SS, but hol
 -9.8 ps at FF in both modes on 25 header inputs (`hdr_hit` to
 `u_sched.pending_hit[1]`, `hdr_sop`, `hdr_root`). Every cell on those paths is
 already the slowest flavour of the slowest cell that the kit's list allows
-(BUFx2), and their capture registers stand 63 ps after the port registers' mean
-behind a late leaf buffer. A wider hold margin (20 ps) placed 9,745 hold buffers in
+(BUFx2), and their capture registers stand 63 ps after the port registers' mean:
+they hang on the latest leaves of the ungated register tree, behind two repeaters
+that the tree builder's long-wire repair put on one of its nets. Three probes of the
+clock tree stage did not bring those leaves nearer the mean (runs/west_strip.rst),
+so the partition was not rebuilt. A wider hold margin (20 ps) placed 9,745 hold buffers in
 the clock tree stage and overflowed the global route (part-margin-1). The partition
 is not signed off for this miss, which stands in signoff/pending
 (`cobia_part:slack:hold/*`). The earlier partition flow (`cb6fc07`), which gave the
@@ -41,17 +44,26 @@ it loosened the kit's don't-use list, against the requirements, and is no longer
 the project's flow.
 
 The top has no routed database on the committed flow. build-1 took it to global
-route without overflow with the clock rule on 519 nets (grt-top-50: setup -11.80 ps
-and hold -16.70 ps against the stage's margin, 19,581 hold cells where the earlier
-flow placed 8,987). Its detailed route (route-top-51) converges slowly, from 37,182
-violations after the router's first iteration to 3,980 after its ninth, where the earlier flow
-left 17,549 after the first and 149 after the fourth. The same route without the rule
-(route-probe-1) left about a quarter fewer after the first iteration, and 87% of its
-violations after the second lie in the 12 um west strip, which now holds 14,017 hold
-cells in BUFx2 steps. route-top-51 was still running, unconverged, when these figures were
-taken, and the run was not kept, so the top has no finish, sign-off run or own
-checks on the committed flow. Both restorations stand in the flow, and the misses they cost are
-listed in signoff/pending (`cobia_part:slack:hold/*`, `top_route`).
+route without overflow with the clock rule on 519 nets (grt-top-50), but its
+detailed route (route-top-51) converged slowly, from 37,182 violations after the
+router's first iteration to 3,980 after its ninth, most of them in the 12 um west
+strip, where the clock tree stage's BUFx2 hold buffers had filled four bands beside
+the rows' header pins to 77 to 87% of their area. Since `1a693c4` the top's global
+placement is followed by a spread of the strip's densest stretches that leaves each
+header input register room for its hold buffers (`flow/scripts/strip_spread.tcl`),
+and since `35e7911` the global route's hold repair is bounded at 3% buffers, because
+its last endpoints, `pclk` scan hops behind the bridge's held clock, took a buffer an
+iteration without a gain. On build-1's partition views the top then reaches global
+route with no overflow, the rule on 524 clock nets and none taken off, setup +6.33 ps
+at the stage's margin and hold -12.05 ps, the strip's densest stretch at 70%
+(place-top-54, cts-top-63, grt-top-58; runs/west_strip.rst). Its detailed route
+(route-top-52) now converges as the earlier flow's did: 23,068 violations after the
+router's first iteration, then 4,811, 3,582, 205 and 59 (the earlier flow: 17,549,
+3,895, 2,826, 149 and 47). It was still running at this landing and ends with the
+session, so the top has no finish, hold ECO, sign-off run or own checks on the
+committed flow. Both restorations
+stand in the flow, and the misses they cost are listed in signoff/pending
+(`cobia_part:slack:hold/*`, `top_route`).
 
 The newest routed and signed top is route-top-50 of the earlier flow, with its route
 ECO (eco-route-5, `cbc6611`) and hold ECO (`4d862ef`). signoff-top-9 on it
@@ -75,8 +87,9 @@ signoff` has not run to its end as one run.
 ## Targets and results
 
 The figures come from the runs and commits that each row names. The partition's
-and the top's stage rows come from build-1 on the committed flow (checkout of
-`a660a78`). The top's routed and sign-off rows come from route-top-50 with its route
+stage rows come from build-1 on the committed flow (checkout of `a660a78`), and the
+top's from its rebuild from global placement on build-1's partition views (flow of
+`1a693c4` and `35e7911`, runs/west_strip.rst). The top's sign-off rows come from route-top-50 with its route
 and hold ECOs and signoff-top-9 (checkout of `9db2508`), built on the earlier flow
 that gave the clock tree stages the kit's hold buffers and took the clock rule off
 the top's clock nets, and its own checks from the same database without the route
@@ -122,10 +135,10 @@ runs/history.rst, which lists every run record in runs/.
 | outline | about 1:2, fixed at RTL freeze | 354.048 x 707.904 um, die area goal met | signoff-top-5 `5fc42f2` |
 | channels between partitions | at most 12 um | 11.904 um | `make channel-widths` on route-top-50 after eco-top, `e46c470` |
 | SLVT share | at most 32% | 6.3% (2,620 of 41,583 cells) | `make slvt-share-top` on route-top-50 after eco-top, `e46c470` |
-| setup at placement | zero at the 95 ps margin | -23.49 ps (miss) | place-top-49 in build-1, `a660a78` (runs/full_build.rst) |
-| setup at clock tree | zero at the 57 ps margin | -70.97 ps with hold -158.68 ps (miss), 17,498 hold cells of the kit's list, the repair stopped with RSZ-0064 on a scan hop in the `pclk` domain | cts-top-58 in build-1 |
-| global route | no overflow, zero at the 29 ps margin | no overflow with the clock rule on 519 nets; setup -11.80 ps and hold -16.70 ps after the stage's repair (miss), 19,581 hold cells | grt-top-50 in build-1 |
-| detailed route | no violations | not finished: 3,980 violations after 9 iterations (miss); in route-probe-1, 87% in the west strip among its hold cells | route-top-51 in build-1 |
+| setup at placement | zero at the 95 ps margin | -23.14 ps (miss) | place-top-54, flow of `1a693c4` on build-1's partition views (runs/west_strip.rst) |
+| setup at clock tree | zero at the 57 ps margin | -59.83 ps with hold -67.74 ps (miss), 9,043 hold buffers of the kit's list, the repair stopped with RSZ-0064 on a `pclk` scan hop behind the held clock; the west strip's densest 25 um stretch at 70% (87% in cts-top-58) | cts-top-63 |
+| global route | no overflow, zero at the 29 ps margin | no overflow with the clock rule on 524 nets and none taken off; setup +6.33 ps and hold -12.05 ps (miss) after the stage's repair, which ended at its bound of 1,999 hold buffers | grt-top-58, flow of `35e7911` |
+| detailed route | no violations | not finished: 59 violations after 5 iterations (23,068, 4,811, 3,582, 205, 59), still running at this landing (miss); the rule's share of the first iteration about a quarter (route-probe-2: 16,884 without it) | route-top-52 on grt-top-58 |
 | sign-off | SIGNOFF PASS | not run on the committed flow (no routed top); on the earlier flow SIGNOFF OPEN, 24 checks passed, routing and lvs among them; drc, slack, clocks and electrical open | signoff-top-9 on route-top-50 with eco-route-5 and eco-top, checkout of `9db2508` |
 | setup and hold at sign-off, with port budgets of 425 ps in, 375 ps out and 4 ns on APB | at least 0 | setup -41.2 ps at SS on 3 endpoints of the tenant index path (miss), +149.4 ps at TT, +213.1 ps at FF; hold -28.2 ps at SS, -20.9 ps at TT and -19.8 ps at FF on partition outputs into the top's output registers (miss) | same |
 | slew | at most 0.32 ns | 990 pins over at SS, 13 at TT, 12 at FF, mostly scan flop outputs on long scan hops, the worst 0.491 ns on a table copy gate's enable (miss) | same |
