@@ -191,6 +191,18 @@ same build. Its violations by iteration, against the two earlier routes:
      - 47
      - 5,818 (18 min)
      - 59 (3 min)
+   * - 5
+     - 37
+     - 4,898 (16 min)
+     - 14 (3 min)
+   * - 6
+     - 31
+     - 4,392 (15 min)
+     - 14 (2 min)
+   * - 7
+     - 31
+     - 4,266 (14 min)
+     - 0 (8 min)
 Iteration 0 of route-top-52 left 23,068 violations, most of them end-of-line
 keep-out, shorts and spacing on M2 to M4 (4,594 of them marked for recheck)::
 
@@ -204,10 +216,12 @@ keep-out, shorts and spacing on M2 to M4 (4,594 of them marked for recheck)::
 
 The route converges as the earlier flow's did, from a higher start: after
 iteration 2 it stands about 27% above route-top-50 and at a quarter of
-route-top-51, and after iteration 4 at 59 violations against 47. It was
-still running at this record's landing and ends with the session; its later
-iterations, report and database are not kept, and the route ECO, finish, hold
-ECO and sign-off run were not reached.
+route-top-51, and it ends with no violation after iteration 7, in 2 h 00 min
+(route-top-50 ended on 2 after many more iterations, in 1 h 12 min). The
+route ECO (``eco_route.tcl``) then read no violation in the router's report
+and changed nothing, and the fill stage followed. The finish on the routed
+partition's views and the hold ECO were running when this record landed, so
+the top's final report, sign-off run, own checks and views are not in it.
 
 route-probe-2 routed grt-top-58 with every non-default rule taken off
 (``scripts/route_without_ndr.tcl`` in a copy of the build, 7 threads beside
