@@ -9,11 +9,11 @@ port buses, maps port and outer VLAN to one of 16 tenants, and carries APB4 tabl
 accesses to the 112 SRAM macros. The design is built on ASAP7 with
 OpenROAD-flow-scripts at 1.0625 GHz (941 ps).
 
-<img src="runs/pictures/cobia_prs_routed.png" width="200" alt="routed top with its eight partitions (route-top-50 after eco-route-5)">
+<img src="runs/pictures/cobia_prs_routed.png" width="200" alt="routed top with its eight partitions (route-top-52)">
 
-The top at the frozen outline (354.048 x 707.904 um, north up), on the earlier flow: route-top-50 after
-the route ECO eco-route-5 and the hold ECO, in a checkout of `9aa39fd`
-(runs/top_closure.rst). Its partitions stand in four rows, `u_part0` and `u_part1`
+The top at the frozen outline (354.048 x 707.904 um, north up) on the committed flow:
+route-top-52 after its detailed route and fill, before its finish, flow of `35e7911`
+(runs/west_strip.rst). Its partitions stand in four rows, `u_part0` and `u_part1`
 in the north row, with the top's logic in the strips and channels between them.
 
 ## Sign-off state
