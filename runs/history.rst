@@ -140,7 +140,7 @@ recorded) failed with the figures in the table below (runs/top_signoff.rst).
 With the grid and bump map of ``4faafd6``, a redrawn copy of that database read
 1.61% and 1.53% of static drop (probe-top-grid, runs/top_grid.rst). The routed
 top at that outline was pictured in runs/pictures/cobia_prs_routed.png, which
-now shows route-top-48 on the matched clock spine (runs/top_closure.rst).
+now shows route-top-52 after its detailed route and fill (runs/west_strip.rst).
 
 Top at the frozen outline
 =========================
