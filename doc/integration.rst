@@ -408,9 +408,10 @@ its clock tree stage the kit's hold buffers, against the kit's don't-use list.
 The top of the committed flow reaches global route without overflow, with
 setup met at the stage's margin and hold at -12.05 ps (``grt-top-58``, on
 ``part-build-5``'s global-route views). Its detailed route
-(``route-top-52``) ends with no violation after eight iterations; its finish
-and hold ECO had not ended at this writing, so the top has no finished
-database or sign-off run on this flow yet.
+(``route-top-52``) ends with no violation after eight iterations, and its
+finish wrote the GDS; the flow's extraction reads setup -3.64 ps and hold
+-32.20 ps after the hold ECO (``ecovt-top-2``), and the top has no sign-off
+run on this flow yet.
 
 The newest routed top is ``route-top-50`` of the earlier flow, with the
 route ECO ``eco-route-5`` and the hold ECO (``eco-top``). Its sign-off run

@@ -185,5 +185,6 @@ grt-top-58,35e7911,cobia_prs,global route,+6.33,0,-12.05,0 after 3 extra iterati
 part-probe-1,647669f with the long-wire repeaters left in place,cobia_part,clock tree (probe),+5.45,,-8.98,not run,not run,,port registers 346.0 to 437.3 ps at SS; furthest 70.3 ps from the mean (runs/west_strip.rst)
 part-probe-3,647669f with late leaf buffers re-driven,cobia_part,clock tree (probe),+5.50,,-8.98,not run,not run,,1 of 16 late leaves of the register tree found a branch net within 25 um (runs/west_strip.rst)
 part-probe-4,647669f with CTS_BUF_DISTANCE=60,cobia_part,clock tree (probe),+5.10,,-35.27,not run,not run,,one long wire with two repeaters as before (runs/west_strip.rst)
-route-top-52,35e7911,cobia_prs,detailed route on grt-top-58 with the route ECO (nothing to repair) and fill; finish and hold ECO running at the landing,not measured,,not measured,0 (global route),0 after 8 iterations,,8 threads: 23068 4811 3582 205 59 14 14 0; 2 h 00 min (runs/west_strip.rst)
+route-top-52,35e7911,cobia_prs,detailed route on grt-top-58 with the route ECO (nothing to repair) fill and finish,not measured,,not measured,0 (global route),0 after 8 iterations,,8 threads: 23068 4811 3582 205 59 14 14 0; 2 h 00 min (runs/west_strip.rst)
 route-probe-2,35e7911 (scripts/route_without_ndr.tcl),cobia_prs,the router's first iteration on grt-top-58 with every non-default rule taken off,not measured,,not measured,,16884 after iteration 0,,7 threads beside route-top-52; stopped 30% into iteration 1 (runs/west_strip.rst)
+ecovt-top-2,35e7911,cobia_prs,threshold swap hold ECO (eco_vt.tcl) on route-top-52's finished database,-3.64 (flow; 1 endpoint),-4,-33.22 to -32.20 (flow),,no wire moved,,137 cells to a slower flavour in 5 rounds; 1024 endpoints still under the 10 ps margin; its report and GDS still being written at the landing (runs/west_strip.rst)

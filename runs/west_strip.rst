@@ -220,8 +220,13 @@ route-top-51, and it ends with no violation after iteration 7, in 2 h 00 min
 (route-top-50 ended on 2 after many more iterations, in 1 h 12 min). The
 route ECO (``eco_route.tcl``) then read no violation in the router's report
 and changed nothing, and the fill stage followed. The finish on the routed
-partition's views and the hold ECO were running when this record landed, so
-the top's final report, sign-off run, own checks and views are not in it.
+partition's views then wrote the top's GDS. The hold ECO (``eco_vt.tcl``,
+ecovt-top-2) read the finished database with the flow's extraction and the
+sign-off uncertainty at setup -3.64 ps (one endpoint) and hold -33.22 ps,
+swapped 137 cells to a slower flavour in five rounds and left hold at
+-32.20 ps, with 1,024 endpoints under its 10 ps margin. Its final report and
+GDS were still being written when this record landed, so the top's sign-off
+run, own checks and views are not in it.
 
 route-probe-2 routed grt-top-58 with every non-default rule taken off
 (``scripts/route_without_ndr.tcl`` in a copy of the build, 7 threads beside

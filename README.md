@@ -43,7 +43,7 @@ clock tree stage the kit's hold buffers, was signed off (signoff-part-10 and -13
 it loosened the kit's don't-use list, against the requirements, and is no longer
 the project's flow.
 
-The top has no finished database on the committed flow. build-1 took it to global
+The top has no sign-off run on the committed flow yet. build-1 took it to global
 route without overflow with the clock rule on 519 nets (grt-top-50), but its
 detailed route (route-top-51) converged slowly, from 37,182 violations after the
 router's first iteration to 3,980 after its ninth, most of them in the 12 um west
@@ -60,9 +60,12 @@ at the stage's margin and hold -12.05 ps, the strip's densest stretch at 70%
 (route-top-52) converges as the earlier flow's did and ends with no violation after
 eight iterations in 2 h 00 min: 23,068 violations after the router's first iteration,
 then 4,811, 3,582, 205, 59, 14, 14 and 0 (the earlier flow: 17,549, 3,895, 2,826, 149
-and 47 in its first five). The route ECO found nothing to repair. The finish on the
-routed partition's views and the hold ECO were running at this landing, so the top
-has no finished database, sign-off run or own checks on the committed flow yet. Both restorations
+and 47 in its first five). The route ECO found nothing to repair, and the finish on the routed partition's
+views wrote the top's GDS. The hold ECO read the finished top, with the flow's
+extraction, at setup -3.64 ps on one endpoint and hold -33.22 ps, and left hold at
+-32.20 ps after 137 threshold swaps, with 1,024 endpoints under its 10 ps margin
+(ecovt-top-2). Its report and GDS were still being written at this landing, so the top
+has no sign-off run, own checks or views on the committed flow yet. Both restorations
 stand in the flow, and the misses they cost are listed in signoff/pending
 (`cobia_part:slack:hold/*`, `top_route`).
 
@@ -140,7 +143,7 @@ runs/history.rst, which lists every run record in runs/.
 | setup at clock tree | zero at the 57 ps margin | -59.83 ps with hold -67.74 ps (miss), 9,043 hold buffers of the kit's list, the repair stopped with RSZ-0064 on a `pclk` scan hop behind the held clock; the west strip's densest 25 um stretch at 70% (87% in cts-top-58) | cts-top-63 |
 | global route | no overflow, zero at the 29 ps margin | no overflow with the clock rule on 524 nets and none taken off; setup +6.33 ps and hold -12.05 ps (miss) after the stage's repair, which ended at its bound of 1,999 hold buffers | grt-top-58, flow of `35e7911` |
 | detailed route | no violations | 0 after eight iterations (23,068, 4,811, 3,582, 205, 59, 14, 14, 0), 2 h 00 min; the rule's share of the first iteration about a quarter (route-probe-2: 16,884 without it) | route-top-52 on grt-top-58, flow of `35e7911` |
-| sign-off | SIGNOFF PASS | not run on the committed flow (route-top-52's finish and hold ECO were running at this landing); on the earlier flow SIGNOFF OPEN, 24 checks passed, routing and lvs among them; drc, slack, clocks and electrical open | signoff-top-9 on route-top-50 with eco-route-5 and eco-top, checkout of `9db2508` |
+| sign-off | SIGNOFF PASS | not run on the committed flow (route-top-52's hold ECO was still writing its GDS at this landing; the flow's extraction read setup -3.64 ps and hold -32.20 ps after it, ecovt-top-2); on the earlier flow SIGNOFF OPEN, 24 checks passed, routing and lvs among them; drc, slack, clocks and electrical open | signoff-top-9 on route-top-50 with eco-route-5 and eco-top, checkout of `9db2508` |
 | setup and hold at sign-off, with port budgets of 425 ps in, 375 ps out and 4 ns on APB | at least 0 | setup -41.2 ps at SS on 3 endpoints of the tenant index path (miss), +149.4 ps at TT, +213.1 ps at FF; hold -28.2 ps at SS, -20.9 ps at TT and -19.8 ps at FF on partition outputs into the top's output registers (miss) | same |
 | slew | at most 0.32 ns | 990 pins over at SS, 13 at TT, 12 at FF, mostly scan flop outputs on long scan hops, the worst 0.491 ns on a table copy gate's enable (miss) | same |
 | static drop | at most 2.5% a rail | 1.91% | same |
